@@ -16,9 +16,11 @@ KIT ?= build/kit/asap7.tcl
 LOGS := $(BUILD)/logs
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
 SETUP := flow/$(BLOCK)/setup.tcl
-BLOCK_FILES := $(filter-out $(SETUP),$(wildcard flow/$(BLOCK)/*.tcl))
+FLOORPLAN_FILE := flow/$(BLOCK)/floorplan.tcl
+CLOCK_FILE := flow/$(BLOCK)/clock.tcl
+ECO_FILE := flow/$(BLOCK)/eco.tcl
 CONSTRAINTS := $(wildcard constraints/$(BLOCK)_*.sdc)
-FLOW_INPUTS := flow/lib/flow.tcl $(KIT) $(BLOCK_FILES) $(CONSTRAINTS)
+FLOW_INPUTS := flow/lib/flow.tcl $(KIT) $(CONSTRAINTS)
 
 export FLOW_HOME BLOCK THREADS
 export BUILD_DIR := $(BUILD)
@@ -26,14 +28,17 @@ export KIT_SETUP := $(KIT)
 export RTL_FILES
 
 # Stage targets
-.PHONY: all kit synth scan floorplan place ci-flow floorplan-check floorplan-check-fails clean
-all: place
+.PHONY: all kit synth scan floorplan place cts route final ci-flow floorplan-check floorplan-check-fails clean
+all: final
 
 kit: $(KIT)
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/2_scan.odb
 floorplan: $(BUILD)/7_pdn.odb
 place: $(BUILD)/10_dplace.odb
+cts: $(BUILD)/11_cts.odb
+route: $(BUILD)/13_droute.odb
+final: $(BUILD)/14_final.odb
 
 # CI: through global placement, then the floorplan and scan check on that database
 ci-flow: $(BUILD)/8_gplace.odb
@@ -57,6 +62,8 @@ SCAN_SETTINGS := design|libraries|constraints|scan
 FLOORPLAN_SETTINGS := $(SCAN_SETTINGS)|floorplan|routing layers
 PLACE_SETTINGS := $(FLOORPLAN_SETTINGS)|placement
 REPAIR_SETTINGS := $(PLACE_SETTINGS)|repair
+CTS_SETTINGS := $(REPAIR_SETTINGS)|clock tree
+ROUTE_SETTINGS := $(CTS_SETTINGS)|routing
 
 .PHONY: FORCE
 FORCE:
@@ -77,10 +84,11 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	@mkdir -p $(LOGS)
 	$(YOSYS) -q -l $(LOGS)/1_synth.log -c flow/stages/1_synth.tcl > /dev/null
 
-# OpenROAD stages, each from the database of the one before
+# OpenROAD stages, each from the database of the one before; a stage hashes
+# the block file that it reads (4th argument) besides the common inputs
 define stage_rule
 $(BUILD)/$(1).stamp: $(2) $(KIT) FORCE
-	$$(call update_stamp,$(2) flow/stages/$(1).tcl $(FLOW_INPUTS),$(3))
+	$$(call update_stamp,$(2) flow/stages/$(1).tcl $(FLOW_INPUTS) $(4),$(3))
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	@mkdir -p $(LOGS)
@@ -90,14 +98,18 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 endef
 
 $(eval $(call stage_rule,2_scan,$(BUILD)/1_synth.v,$(SCAN_SETTINGS)))
-$(eval $(call stage_rule,3_floorplan,$(BUILD)/2_scan.odb,$(FLOORPLAN_SETTINGS)))
-$(eval $(call stage_rule,4_io,$(BUILD)/3_floorplan.odb,$(FLOORPLAN_SETTINGS)))
-$(eval $(call stage_rule,5_macro,$(BUILD)/4_io.odb,$(FLOORPLAN_SETTINGS)))
+$(eval $(call stage_rule,3_floorplan,$(BUILD)/2_scan.odb,$(FLOORPLAN_SETTINGS),$(FLOORPLAN_FILE)))
+$(eval $(call stage_rule,4_io,$(BUILD)/3_floorplan.odb,$(FLOORPLAN_SETTINGS),$(FLOORPLAN_FILE)))
+$(eval $(call stage_rule,5_macro,$(BUILD)/4_io.odb,$(FLOORPLAN_SETTINGS),$(FLOORPLAN_FILE)))
 $(eval $(call stage_rule,6_tap,$(BUILD)/5_macro.odb,$(FLOORPLAN_SETTINGS)))
-$(eval $(call stage_rule,7_pdn,$(BUILD)/6_tap.odb,$(FLOORPLAN_SETTINGS)))
+$(eval $(call stage_rule,7_pdn,$(BUILD)/6_tap.odb,$(FLOORPLAN_SETTINGS),$(FLOORPLAN_FILE)))
 $(eval $(call stage_rule,8_gplace,$(BUILD)/7_pdn.odb,$(PLACE_SETTINGS)))
 $(eval $(call stage_rule,9_repair,$(BUILD)/8_gplace.odb,$(REPAIR_SETTINGS)))
 $(eval $(call stage_rule,10_dplace,$(BUILD)/9_repair.odb,$(REPAIR_SETTINGS)))
+$(eval $(call stage_rule,11_cts,$(BUILD)/10_dplace.odb,$(CTS_SETTINGS),flow/lib/route.tcl $(CLOCK_FILE)))
+$(eval $(call stage_rule,12_groute,$(BUILD)/11_cts.odb,$(ROUTE_SETTINGS),flow/lib/route.tcl))
+$(eval $(call stage_rule,13_droute,$(BUILD)/12_groute.odb,$(ROUTE_SETTINGS),flow/lib/route.tcl))
+$(eval $(call stage_rule,14_final,$(BUILD)/13_droute.odb,$(ROUTE_SETTINGS),flow/lib/route.tcl))
 
 # Floorplan and scan check
 CHECK_DB ?= $(BUILD)/10_dplace.odb

@@ -250,28 +250,59 @@ foreach inst [$block getInsts] {
 if {$plain} { fail "$plain of [llength $flops] flops are not scan flops" } else { pass "all [llength $flops] flops are scan flops" }
 if {$loose_enable} { fail "$loose_enable scan flops have SE off $scan_enable_port" } else { pass "every SE is driven from $scan_enable_port" }
 
-if {$stitched} {
-    set chained 0
-    set chains 0
-    foreach term [$block getBTerms] {
-        if {![string match scan_out* [$term getName]]} continue
-        set length 0
-        set clocks {}
-        set source [source_of [$term getNet]]
-        while {$source ne "" && ![string match scan_in* $source] && [string match SDF* [[$source getMaster] getName]]} {
-            incr length
-            dict set clocks [[[$source findITerm CLK] getNet] getName] 1
-            set source [source_of [[$source findITerm SI] getNet]]
+# The clock port behind a clock pin, through clock gates, buffers and inverters
+proc clock_port {net} {
+    while {$net ne "NULL"} {
+        foreach term [$net getBTerms] {
+            if {[$term getIoType] eq "INPUT"} { return [$term getName] }
         }
-        if {![string match scan_in* $source]} { fail "[$term getName] does not trace back to a scan input"; continue }
-        if {[dict size $clocks] > 1} { fail "the chain to [$term getName] mixes clock nets [dict keys $clocks]" }
-        incr chains
-        incr chained $length
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[single_input $driver]} {
+            foreach term [$driver getITerms] {
+                if {[$term isInputSignal]} { set net [$term getNet] }
+            }
+        } else {
+            return ""
+        }
     }
-    if {$chains != 16} { fail "$chains complete scan chains, not 16" } else { pass "16 scan chains" }
-    if {$chained != [llength $flops]} { fail "chains hold $chained of [llength $flops] flops" } else { pass "every flop is on a chain" }
-} else {
-    puts "note: every SI still holds its own flop's output (chains not stitched), so chains were not checked"
+    return ""
+}
+
+# chains: 16, each from scan_in to scan_out on one clock, every flop on one,
+# and the chains of each clock within one flop of each other
+if {!$stitched} { fail "every SI still holds its own flop's output: the chains are not stitched" }
+set chained 0
+set chains 0
+set lengths {}
+foreach term [$block getBTerms] {
+    if {![string match scan_out* [$term getName]]} continue
+    set length 0
+    set clocks {}
+    set source [source_of [$term getNet]]
+    while {$source ne "" && ![string match scan_in* $source] && [string match SDF* [[$source getMaster] getName]]} {
+        incr length
+        dict set clocks [clock_port [[$source findITerm CLK] getNet]] 1
+        set source [source_of [[$source findITerm SI] getNet]]
+        if {$length > [llength $flops]} break
+    }
+    if {![string match scan_in* $source]} { fail "[$term getName] does not trace back to a scan input"; continue }
+    if {[dict size $clocks] != 1 || [dict keys $clocks] eq ""} { fail "the chain to [$term getName] has clocks [list [dict keys $clocks]]"; continue }
+    incr chains
+    incr chained $length
+    dict lappend lengths [dict keys $clocks] $length
+    puts "  [$term getName]: $length flops on [dict keys $clocks]"
+}
+if {$chains != 16} { fail "$chains complete scan chains, not 16" } else { pass "16 scan chains, one clock each" }
+if {$chained != [llength $flops]} { fail "chains hold $chained of [llength $flops] flops" } else { pass "every flop is on a chain" }
+dict for {clock counts} $lengths {
+    set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+    if {$spread > 1} { fail "the $clock chains differ by $spread flops" } else { pass "[llength $counts] $clock chains balanced within one flop" }
 }
 
 if {$failures} {

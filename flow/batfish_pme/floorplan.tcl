@@ -65,8 +65,12 @@ proc block_pins {} {
     flow_place_pins $host_in west 0 $m $split {M4 M6}
     flow_place_pins $host_out west 0 $split [expr {$die - $m}] {M4 M6}
 
-    # near tier on the south edge, under the near queue and the copier
-    flow_place_pins [flow_ports near_*] south 0 [expr {$m + 0.05 * $side}] [expr {$m + $half}] {M5 M7}
+    # Near tier on the south edge between the two queues. Pins under the near
+    # queue had to leave sideways on M4 and M6 past its macros, which overflowed
+    # global routing east of the queue.
+    set near_west [expr {$m + $::port_column + [pairs_width [near_low_macros]] + 2 * $::macro_halo + 2.0}]
+    set near_east [expr {$m + $side - $::port_column - [pairs_width [far_low_macros]] - 2 * $::macro_halo - 2.0}]
+    flow_place_pins [flow_ports near_*] south 0 $near_west $near_east {M3 M5 M7}
 
     # far tier on the east edge below the notch, on both horizontal layers
     flow_place_pins [flow_ports far_*] east $die $m [expr {$inner - $m}] {M4 M6}
@@ -105,6 +109,8 @@ proc pairs_width {macros} {
     return [expr {$count * [pair_pitch $macros] + ($count / 2) * [snap $::pin_channel $::grid_x]}]
 }
 
+# The placer would fill the pin channels with logic, and global routing then
+# overflows at their mouths, so each channel gets a soft placement blockage.
 proc block_place_pairs {macros x y} {
     set pitch [pair_pitch $macros]
     set channel [snap $::pin_channel $::grid_x]
@@ -112,9 +118,31 @@ proc block_place_pairs {macros x y} {
     foreach inst $macros {
         set orientation [expr {$index % 2 ? "R0" : "MY"}]
         block_place_macro $inst $x $y $orientation
+        if {$index % 2 == 0 && $index + 1 < [llength $macros]} {
+            lassign [macro_size $inst] width height
+            block_soft_blockage [expr {$x + $width}] $y [expr {$x + $pitch + $channel}] [expr {$y + $height}]
+        }
         set x [expr {$x + $pitch + ($index % 2 ? 0 : $channel)}]
         incr index
     }
+}
+
+proc block_soft_blockage {x_low y_low x_high y_high} {
+    lassign [block_geometry] x0 y0
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set blockage [odb::dbBlockage_create $block {*}[lmap value [list [expr {$x0 + $x_low}] [expr {$y0 + $y_low}] \
+        [expr {$x0 + $x_high}] [expr {$y0 + $y_high}]] { expr {round($value * $unit)} }]]
+    $blockage setSoft
+}
+
+# Queue macros of the low row: four data SRAMs and the address SRAM
+proc near_low_macros {} {
+    concat [lrange [flow_macros fakeregfile_128x64 u_near_queue.gen_data*] 0 3] [flow_macros fakeregfile_128x64 u_near_queue.u_addr_ram*]
+}
+
+proc far_low_macros {} {
+    concat [lrange [flow_macros fakeregfile_128x64 u_far_queue.gen_data*] 0 3] [flow_macros fakeregfile_128x64 u_far_queue.u_addr_ram*]
 }
 
 proc block_macros {} {
@@ -124,7 +152,7 @@ proc block_macros {} {
     # far queue: two rows of facing pairs at the south end of the east edge, with
     # a column for the far port's registers between them and the pins
     set far_data [flow_macros fakeregfile_128x64 u_far_queue.gen_data*]
-    set far_low [concat [lrange $far_data 0 3] [flow_macros fakeregfile_128x64 u_far_queue.u_addr_ram*]]
+    set far_low [far_low_macros]
     set far_high [lrange $far_data 4 7]
     set height [lindex [macro_size [lindex $far_data 0]] 1]
     set row [snap [expr {$height + 0.5}] $grid_y]
@@ -139,7 +167,7 @@ proc block_macros {} {
 
     # near queue: the same block at the south edge, west of the inner corner
     set near_data [flow_macros fakeregfile_128x64 u_near_queue.gen_data*]
-    set near_low [concat [lrange $near_data 0 3] [flow_macros fakeregfile_128x64 u_near_queue.u_addr_ram*]]
+    set near_low [near_low_macros]
     block_place_pairs $near_low $port_column 0
     block_place_pairs [lrange $near_data 4 7] $port_column $row
 

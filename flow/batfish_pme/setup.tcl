@@ -19,6 +19,7 @@ set clock_period_ps 1176
 
 # scan
 set scan_enable_port scan_en
+set scan_chains 16
 set flow_free_inputs {scan_en test_mode}
 
 # floorplan
@@ -42,3 +43,10 @@ set routability_driven_place 0
 # repair
 set setup_margin 20
 set max_utilization 75
+
+# clock tree
+set hold_margin 15
+
+# routing
+set global_route_adjustment 0.25
+set detailed_route_iterations 64

@@ -15,16 +15,24 @@ proc flow_fail {message} {
     exit 1
 }
 
-# LEF and Liberty views of one corner, macros included
-proc flow_read_views {{corner SS}} {
+# LEF and Liberty views, macros included. With several corners the
+# macros' typical view stands in at each of them.
+proc flow_read_views {{corners SS}} {
     read_lef $::kit_tech_lef
     foreach lef [concat $::kit_cell_lefs $::kit_macro_lefs] { read_lef $lef }
-    foreach lib [concat $::kit_libs($corner) $::kit_macro_libs] { read_liberty $lib }
+    if {[llength $corners] == 1} {
+        foreach lib [concat $::kit_libs($corners) $::kit_macro_libs] { read_liberty $lib }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat $::kit_libs($corner) $::kit_macro_libs] { read_liberty -corner $corner $lib }
+    }
 }
 
 # Every stage starts from the database of the one before
-proc flow_open {stage} {
-    flow_read_views
+proc flow_open {stage {corners SS}} {
+    flow_read_views $corners
     read_db $::build_dir/$stage.odb
     flow_constraints
 }
@@ -278,4 +286,146 @@ proc flow_connect_supplies {} {
         }
     }
     if {$open} { flow_fail "$open supply pins are not connected" }
+}
+
+# The clock port behind a clock pin, through clock gates, buffers and inverters
+proc flow_clock_root {net} {
+    while {$net ne "NULL"} {
+        foreach term [$net getBTerms] {
+            if {[$term getIoType] eq "INPUT"} { return [$term getName] }
+        }
+        set driver "NULL"
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq "NULL"} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+            continue
+        }
+        set inputs {}
+        foreach term [$driver getITerms] {
+            if {[$term isInputSignal]} { lappend inputs $term }
+        }
+        if {[llength $inputs] != 1} { return "" }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+# A port buffer at the port's pin, from one net to another
+proc flow_port_buffer {term name from to} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::kit_hold_buffers 0]] $name]
+    odb::dbITerm_connect [$buffer findITerm A] $from
+    odb::dbITerm_connect [$buffer findITerm Y] $to
+    set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+}
+
+# Scan chains by placement. Each clock gets chains in proportion to its flops,
+# and its flops are cut into bands by height, one band a chain, and walked in
+# rows of alternating direction. SDFHx1 has only QN, so each chain inverts.
+proc flow_stitch_scan {chain_count} {
+    set block [ord::get_db_block]
+    set unit [expr {double([$block getDbUnitsPerMicron])}]
+
+    # flops by clock port
+    set by_clock {}
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set clock [flow_clock_root [[$inst findITerm CLK] getNet]]
+        if {$clock eq ""} { flow_fail "[$inst getName] has no clock port behind its clock pin" }
+        lassign [$inst getLocation] x y
+        dict lappend by_clock $clock [list [$inst getName] [expr {$x / $unit}] [expr {$y / $unit}]]
+    }
+    set total 0
+    dict for {clock flops} $by_clock { incr total [llength $flops] }
+
+    # chains per clock, at least one each, the rest by share of flops
+    set shares {}
+    set given 0
+    dict for {clock flops} $by_clock {
+        set share [expr {max(1, int(floor($chain_count * [llength $flops] / double($total))))}]
+        dict set shares $clock $share
+        incr given $share
+    }
+    while {$given < $chain_count} {
+        set widest ""
+        dict for {clock flops} $by_clock {
+            set length [expr {[llength $flops] / double([dict get $shares $clock])}]
+            if {$widest eq "" || $length > $widest_length} { set widest $clock; set widest_length $length }
+        }
+        dict incr shares $widest
+        incr given
+    }
+    if {$given != $chain_count} { flow_fail "$given chains for $chain_count scan ports" }
+
+    # order of each chain: bands by height, rows of 4.32 um inside a band
+    set chains {}
+    dict for {clock flops} $by_clock {
+        set count [dict get $shares $clock]
+        set flops [lsort -real -index 2 $flops]
+        set length [llength $flops]
+        for {set chain 0} {$chain < $count} {incr chain} {
+            set first [expr {$chain * $length / $count}]
+            set last [expr {($chain + 1) * $length / $count - 1}]
+            set band [lrange $flops $first $last]
+            set rows {}
+            set base [lindex $band 0 2]
+            foreach flop $band {
+                dict lappend rows [expr {int(([lindex $flop 2] - $base) / 4.32)}] $flop
+            }
+            set order {}
+            set forward 1
+            foreach row [lsort -integer [dict keys $rows]] {
+                set sorted [lsort -real -index 1 [dict get $rows $row]]
+                if {!$forward} { set sorted [lreverse $sorted] }
+                foreach flop $sorted { lappend order [lindex $flop 0] }
+                set forward [expr {!$forward}]
+            }
+            lappend chains [list $clock $order]
+        }
+    }
+
+    # stitch: scan_in[i] to the first SI, each QN to the next SI, the last QN to scan_out[i]
+    set index 0
+    set lengths {}
+    set report [open $::build_dir/scan_chains.rpt w]
+    puts $report "# chain clock flops first last"
+    foreach chain $chains {
+        lassign $chain clock order
+        set in_term [$block findBTerm "scan_in\[$index\]"]
+        set out_term [$block findBTerm "scan_out\[$index\]"]
+        if {$in_term eq "NULL" || $out_term eq "NULL"} { flow_fail "no scan port pair $index" }
+        set in_net [$in_term getNet]
+        if {$in_net eq "NULL"} {
+            set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
+            $in_term connect $in_net
+        }
+        if {[llength [$in_net getITerms]]} { flow_fail "scan_in\[$index\] already has loads" }
+        set previous [odb::dbNet_create $block "scan_chain_in_$index"]
+        flow_port_buffer $in_term "scan_in_buffer_$index" $in_net $previous
+        foreach name $order {
+            set inst [$block findInst $name]
+            set si [$inst findITerm SI]
+            $si disconnect
+            odb::dbITerm_connect $si $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+
+        # scan_out leaves the shared tie net for the chain's last output
+        $out_term disconnect
+        set out_net [odb::dbNet_create $block "scan_chain_out_$index"]
+        $out_term connect $out_net
+        flow_port_buffer $out_term "scan_out_buffer_$index" $previous $out_net
+
+        lappend lengths [llength $order]
+        puts $report [list $index $clock [llength $order] [lindex $order 0] [lindex $order end]]
+        incr index
+    }
+    close $report
+    puts "FLOW scan: $index chains, [::tcl::mathfunc::min {*}$lengths] to [::tcl::mathfunc::max {*}$lengths] flops"
 }

@@ -13,6 +13,9 @@ set arguments [list -density $place_density -pad_left 1 -pad_right 1]
 if {$timing_driven_place} { lappend arguments -timing_driven }
 if {$routability_driven_place} { lappend arguments -routability_driven }
 global_placement {*}$arguments
+
+# chains follow the placement, so they are stitched once cells have a place
+flow_stitch_scan $scan_chains
 estimate_parasitics -placement
 
 flow_connect_supplies
