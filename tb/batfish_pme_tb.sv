@@ -735,6 +735,10 @@ module batfish_pme_tb;
     return near_memory.host_return_cycle.exists(address) ? near_memory.host_return_cycle[address] : -1;
   endfunction
 
+  function automatic longint host_reads(bit tier);
+    return tier ? far_memory.ar_count - far_memory.copy_ar_count : near_memory.ar_count - near_memory.copy_ar_count;
+  endfunction
+
   function automatic void set_ar_ready(bit tier, int percent);
     if (tier)
       far_memory.ar_ready_percent = percent;
@@ -2865,6 +2869,31 @@ module batfish_pme_tb;
         inject_write_error(1, errors[i], 0);
       end
     end
+
+    // A far write error of a migrating page, with a plain far write right
+    // behind it in the queue: the page fails and WRITE_ERROR stays clear.
+    begin
+      bit [25:0] moving = make_page(18'h4036, 8'h7B);
+      bit [31:0] error_line;
+      int        slot;
+      add_page(moving, 0, 0);
+      fw_start_new(moving, slot);
+      fw_wait_done(slot, failed);
+      wait_tiers_idle(8);
+      error_line = {model.slot_dest_frame[slot], 6'd40};
+      inject_write_error(1, error_line, 1);
+      host_write(line_address(moving, 40), new_data());
+      host_write(line_address(plain_far, 41), new_data());
+      wait_responses(1000);
+      wait_tiers_idle(8);
+      expect_errors(6'b000000);
+      reg_read(REG_FAILED0 + 4 * (slot / 32), word);
+      if (!word[slot % 32])
+        fail("a far destination write error followed by a plain far write did not fail the page");
+      fw_end(slot, 0);
+      inject_write_error(1, error_line, 0);
+    end
+
     inject_write_error(1, {pages[plain_far].frame, 6'd3}, 0);
     inject_write_error(0, {pages[plain_near].frame, 6'd4}, 0);
     for (int line = 0; line < 64; line += 3) begin
@@ -3591,6 +3620,80 @@ module batfish_pme_tb;
     set_ar_ready(1, 100);
   endtask
 
+  // END cancels a page while the source tier holds AR, so some of the
+  // copier's reads never go out. The host then writes the first lines of the
+  // page, now plain on its source, and no write may wait for those reads.
+  task automatic writes_after_end_of_held_copier_reads(bit tier);
+    bit [25:0] page = make_page(18'h8600 + tier, 8'h78 + tier);
+    longint    clear_cycle;
+    int        slot;
+    add_page(page, tier, 0);
+    wait_tiers_idle(8);
+    set_ar_ready(tier, 0);
+    fw_start_new(page, slot);
+    cycles(60);
+    fw_end(slot, 0, 0);
+    cycles(40);
+    set_ar_ready(tier, 100);
+    poll_busy_clear(clear_cycle);
+    for (int line = 0; line < 16; line++)
+      host_write(line_address(page, line), new_data());
+    wait_responses(1500);
+    for (int line = 0; line < 16; line++)
+      host_read(line_address(page, line));
+    wait_responses(1500);
+  endtask
+
+  // The source tier holds AR while the copier has a read on AR, one in the
+  // port's skid and two more waiting behind them. Host writes of the two
+  // waiting lines, the later line first, must drop both reads. The B
+  // responses of the writes are held, so a read that still went out would
+  // overlap its write, which the tier model flags. The hold comes one line
+  // later in each trial, so the waiting reads carry every copier read ID in
+  // turn.
+  task automatic writes_of_lines_behind_a_held_copier_read();
+    for (int trial = 0; trial < 28; trial++) begin
+      bit        tier = trial[0];
+      bit [25:0] page = make_page(18'h8700 + trial, 8'hC0 + 8'(trial));
+      int        offsets [4] = '{3, 2, 4, 5};
+      int        held_line;
+      int        slot;
+      bit        failed;
+      longint    reads_before;
+      longint    start;
+      add_page(page, tier, 0);
+      wait_tiers_idle(8);
+      reads_before = tier ? far_memory.copy_ar_count : near_memory.copy_ar_count;
+      fw_start_new(page, slot, 0);
+      start = cycle;
+      while ((tier ? far_memory.copy_ar_count : near_memory.copy_ar_count) - reads_before < 24 + trial &&
+             cycle - start < 1000)
+        @(negedge clk);
+      set_ar_ready(tier, 0);
+      cycles(12);
+      if (!(tier ? far_arvalid && far_arid[6] : near_arvalid && near_arid[6])) begin
+        fail($sformatf("no copier read of page %h held on AR", page));
+        set_ar_ready(tier, 100);
+      end else begin
+        held_line = tier ? far_araddr[11:6] : near_araddr[11:6];
+        set_b_stall(tier, 100);
+        foreach (offsets[i])
+          host_write(line_address(page, held_line + offsets[i]), new_data());
+        start = cycle;
+        while ((tier ? far_memory.b_queue.size() : near_memory.b_queue.size()) < 4 && cycle - start < 300)
+          @(negedge clk);
+        set_ar_ready(tier, 100);
+        cycles(60);
+        set_b_stall(tier, 0);
+      end
+      wait_responses(2000);
+      fw_wait_done(slot, failed);
+      if (failed)
+        fail($sformatf("page %h failed", page));
+      fw_end(slot, 1);
+    end
+  endtask
+
   // Host reads and copier reads share the near AR channel. The interface
   // sets no share, so we check only that neither side waits for as long as
   // the other keeps it busy.
@@ -3639,24 +3742,29 @@ module batfish_pme_tb;
              cycle - start, stream_next);
     finish_stream();
 
-    // a page copies while the host reads the near tier in every cycle
-    add_page(moving, 0, 0);
-    fw_start_new(moving, slot, 0);
-    start = cycle;
-    reads_before = requests_accepted;
+    // Pages copy while the host reads the near tier in every cycle. The
+    // turns that the two sides find when they first meet depend on the
+    // traffic before, so three pages follow one another.
     reader_pages.push_back(reader);
-    reader_run = 1;
-    do
-      reg_read(REG_DONE0 + 4 * (slot / 32), done);
-    while (!done[slot % 32] && cycle - start < 6000);
-    $display("a page copied in %0d cycles while the host made %0d requests", cycle - start,
-             requests_accepted - reads_before);
-    if (!done[slot % 32])
-      fail("the copier made no progress while the host read the near tier in every cycle");
+    for (int round = 0; round < 3; round++) begin
+      bit [25:0] page = round == 0 ? moving : make_page(18'h8550 + round, 8'hF8 + 8'(round));
+      add_page(page, 0, 0);
+      fw_start_new(page, slot, 0);
+      start = cycle;
+      reads_before = requests_accepted;
+      reader_run = 1;
+      do
+        reg_read(REG_DONE0 + 4 * (slot / 32), done);
+      while (!done[slot % 32] && cycle - start < 6000);
+      $display("a page copied in %0d cycles while the host made %0d requests", cycle - start,
+               requests_accepted - reads_before);
+      if (!done[slot % 32])
+        fail("the copier made no progress while the host read the near tier in every cycle");
+      fw_end(slot, 1);
+    end
     reader_run = 0;
     reader_pages.delete();
     wait_responses();
-    fw_end(slot, 1);
   endtask
 
   task automatic test_copier();
@@ -3681,6 +3789,13 @@ module batfish_pme_tb;
 
     step("copier reads with AR held back on the near tier");
     copier_ar_backpressure();
+
+    step("host writes after END of a page whose copier reads wait for AR");
+    writes_after_end_of_held_copier_reads(0);
+    writes_after_end_of_held_copier_reads(1);
+
+    step("host writes of the lines waiting behind a copier read held on AR");
+    writes_of_lines_behind_a_held_copier_read();
 
     step("host and copier reads on one AR channel");
     host_and_copier_share_ar();
@@ -3932,6 +4047,53 @@ module batfish_pme_tb;
     wait_responses();
   endtask
 
+  // Thirty-two host reads are out on the near tier when END is applied, and
+  // one of them returns long after the others. Each read in turn is the late
+  // one, in two consecutive ENDs.
+  task automatic end_waits_for_the_last_of_32_reads();
+    bit [25:0] reader = make_page(18'h9600, 8'hD0);
+    bit [25:0] moving [16];
+    int        slots [16];
+    bit        failed;
+    add_page(reader, 0, 0);
+    fw_refill(reader);
+    for (int batch = 0; batch < 4; batch++) begin
+      for (int i = 0; i < 16; i++) begin
+        moving[i] = make_page(18'h9610 + 16 * batch + i, 8'h00 + i[7:0]);
+        add_page(moving[i], i[0], 0);
+        fw_start_new(moving[i], slots[i], 0);
+      end
+      for (int i = 0; i < 16; i++)
+        fw_wait_done(slots[i], failed);
+      for (int i = 0; i < 16; i++) begin
+        int     late = (16 * batch + i) / 2;
+        longint start;
+        longint sent;
+        longint clear_cycle;
+        longint returned;
+        wait_tiers_idle(4);
+        slow_address.delete();
+        slow_tier.delete();
+        start = cycle;
+        sent = host_reads(0);
+        for (int r = 0; r < 32; r++)
+          void'(send_slow_read(reader, r, r == late ? 400 : 100));
+        while (host_reads(0) - sent < 32 && cycle - start < 300)
+          @(negedge clk);
+        if (host_reads(0) - sent < 32)
+          fail($sformatf("only %0d of 32 host reads reached the near tier", host_reads(0) - sent));
+        fw_end(slots[i], 1, 0);
+        poll_busy_clear(clear_cycle);
+        returned = slow_return(late);
+        if (returned < start || returned > clear_cycle)
+          fail($sformatf("END complete in cycle %0d before read %0d of 32, sent before it, returned", clear_cycle,
+                         late));
+        wait_responses(2000);
+      end
+    end
+    near_memory.slow_read.delete();
+  endtask
+
   // One write and one read of the same line at a time, with the B response
   // held back, over every line of a page; the tier model flags a read that
   // goes out before the B.
@@ -4020,12 +4182,72 @@ module batfish_pme_tb;
     far_memory.write_latency = 6;
   endtask
 
+  // Once a line is copied and no write of it waits for its B response on the
+  // destination, a host read of the migrating page goes to the destination
+  // tier. We read every line of a done page, then write and read each line
+  // with the tiers idle in between, in two passes that 8 writes of another
+  // page on the destination tier set apart.
+  task automatic reads_of_a_copied_page(bit source_tier);
+    bit [25:0] page = make_page(18'h9540 + source_tier, 8'h6C + source_tier);
+    bit [25:0] filler = make_page(18'h9542 + source_tier, 8'h6E + source_tier);
+    bit        dest_tier = !source_tier;
+    longint    reads_before [2];
+    int        wrong = 0;
+    int        slot;
+    bit        failed;
+    add_page(page, source_tier, 0);
+    add_page(filler, dest_tier, 0);
+    fw_refill(filler);
+    fw_start_new(page, slot);
+    fw_wait_done(slot, failed);
+    if (failed)
+      fail($sformatf("page %h failed on its way to the %s tier", page, dest_tier ? "far" : "near"));
+    wait_tiers_idle(8);
+
+    reads_before[0] = host_reads(0);
+    reads_before[1] = host_reads(1);
+    for (int line = 0; line < 64; line++)
+      host_read(line_address(page, line));
+    wait_responses(2000);
+    if (host_reads(dest_tier) - reads_before[dest_tier] != 64 || host_reads(source_tier) != reads_before[source_tier])
+      fail($sformatf("reads of the 64 lines of done page %h went %0d to the destination and %0d to the source",
+                     page, host_reads(dest_tier) - reads_before[dest_tier],
+                     host_reads(source_tier) - reads_before[source_tier]));
+
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        for (int i = 0; i < 8; i++)
+          host_write(line_address(filler, i), new_data());
+        wait_responses(1000);
+      end
+      for (int line = 0; line < 64; line++) begin
+        host_write(line_address(page, line), new_data());
+        wait_responses(1000);
+        wait_tiers_idle(2);
+        reads_before[0] = host_reads(0);
+        reads_before[1] = host_reads(1);
+        host_read(line_address(page, line));
+        wait_responses(1000);
+        if (host_reads(dest_tier) - reads_before[dest_tier] != 1) begin
+          wrong++;
+          if (wrong <= 4)
+            fail($sformatf("read of copied line %0d of page %h went to the source after the B of its write (pass %0d)",
+                           line, page, pass));
+        end
+      end
+    end
+    if (wrong > 4)
+      fail($sformatf("%0d reads of copied lines of page %h went to the source", wrong, page));
+    fw_end(slot, 1);
+  endtask
+
   // END waits for the B response of every write accepted before it, on the
   // near and on the far tier, also when it follows another END.
   task automatic end_waits_for_b(bit tier);
     bit [25:0] plain = make_page(18'h9520 + tier, 8'h5C + tier);
     bit [25:0] moving [2];
     int        slots [2];
+    bit [31:0] status;
     bit        failed;
     longint    start;
     longint    clear_cycle;
@@ -4046,13 +4268,21 @@ module batfish_pme_tb;
       while ((tier ? far_memory.b_queue.size() : near_memory.b_queue.size()) == 0 && cycle - start < 200)
         @(negedge clk);
       fw_end(slots[i], 1, 0);
-      cycles(150);
-      b_cycle = cycle;
+
+      // BUSY must stay set in every poll while the B is held
+      b_cycle = cycle + 150;
+      clear_cycle = -1;
+      while (cycle < b_cycle && clear_cycle < 0) begin
+        reg_read(REG_STATUS, status);
+        if (!status[STATUS_BUSY])
+          clear_cycle = cycle;
+      end
       set_b_stall(tier, 0);
-      poll_busy_clear(clear_cycle);
-      if (clear_cycle >= 0 && clear_cycle < b_cycle)
-        fail($sformatf("END complete in cycle %0d while the %s tier held the B response of an earlier write until cycle %0d",
-                       clear_cycle, tier ? "far" : "near", b_cycle));
+      if (clear_cycle >= 0)
+        fail($sformatf("END %0d complete in cycle %0d while the %s tier held the B response of an earlier write until cycle %0d",
+                       i, clear_cycle, tier ? "far" : "near", b_cycle));
+      else
+        poll_busy_clear(clear_cycle);
       wait_responses(1000);
     end
   endtask
@@ -4077,6 +4307,10 @@ module batfish_pme_tb;
     reads_of_lines_being_copied(0);
     reads_of_lines_being_copied(1);
 
+    step("host reads of a copied page go to the destination once no write of the line waits for B there");
+    reads_of_a_copied_page(0);
+    reads_of_a_copied_page(1);
+
     step("END waits for the B responses of earlier writes on either tier");
     end_waits_for_b(0);
     end_waits_for_b(1);
@@ -4091,6 +4325,9 @@ module batfish_pme_tb;
     step("ENDs behind earlier host reads, with 0 to 3 commands before the first");
     for (int i = 0; i < 4; i++)
       end_waits_for_earlier_reads(i);
+
+    step("END with 32 host reads out, each in turn returning last");
+    end_waits_for_the_last_of_32_reads();
     final_checks();
   endtask
 
