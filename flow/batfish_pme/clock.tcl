@@ -1,1 +1,257 @@
-# Batfish-PME clock tree settings; the clock tree stage that reads them is not written yet
+# Batfish-PME clock trees
+#
+# One tree per clock port. The SRAM clock pins are taken off the clock net
+# before the tree is built, because the tree builder would give them a macro
+# tree of their own with its own latency. They are hung back on the register
+# tree afterwards, each SRAM behind its own buffer at the flops' depth. The
+# register clock tree is then delayed at its root until its mean latency
+# matches the core clock's, since control commands cross on the shared edge.
+
+set clock_buffers $kit_clock_buffers
+set clock_root_buffer $kit_clock_root_buffer
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_tolerance_ps 10
+set sram_clock_pins {clk rclk wclk}
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
+
+proc block_detach_sram_clocks {} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin $::sram_clock_pins {
+            set term [$inst findITerm $pin]
+            if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+            lappend detached [list [$inst getName] $pin [[$term getNet] getName]]
+            $term disconnect
+        }
+    }
+    puts "FLOW clock: [llength $detached] SRAM clock pins detached"
+    return $detached
+}
+
+# Buffers whose output drives flop clock pins
+proc block_leaf_buffers {} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(BUF|CKINV)} [[$inst getMaster] getName]]} continue
+        set output ""
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal]} { set output [$term getNet] }
+        }
+        if {$output eq "" || $output eq "NULL"} continue
+        foreach term [$output getITerms] {
+            if {[[$term getMTerm] getName] eq "CLK" && [string match SDF* [[[$term getInst] getMaster] getName]]} {
+                lappend leaves $inst
+                break
+            }
+        }
+    }
+    return $leaves
+}
+
+proc block_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return [$term getInst] }
+    }
+    return "NULL"
+}
+
+proc block_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The clock port behind a net through buffers alone; empty behind a clock gate
+proc block_ungated_port {net} {
+    while {$net ne "NULL"} {
+        foreach term [$net getBTerms] {
+            if {[$term getIoType] eq "INPUT"} { return [$term getName] }
+        }
+        set driver "NULL"
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Each SRAM gets a clock buffer of its own at its clock pins, driven from the
+# net two levels above the nearest leaf buffer that no clock gate drives. A
+# SRAM clock pin loads 25 fF, so several of them straight on a tree net slowed
+# every leaf below it by hundreds of ps. From one level above the leaves the
+# SRAMs came out 40 ps later than the flops, from two levels about level.
+proc block_hang_sram_clocks {detached} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set leaves {}
+    foreach leaf [block_leaf_buffers] {
+        set input [[$leaf findITerm A] getNet]
+        if {$input eq "NULL"} continue
+        set parent [block_driver $input]
+        if {$parent ne "NULL" && [regexp {^BUF} [[$parent getMaster] getName]]} {
+            set input [[$parent findITerm A] getNet]
+        }
+        lappend leaves [list {*}[block_center $leaf] $input [block_ungated_port $input]]
+    }
+
+    set pins {}
+    foreach entry $detached {
+        lassign $entry name pin root
+        dict lappend pins [list $name $root] $pin
+    }
+    set master [[ord::get_db] findMaster $::sram_clock_buffer]
+    set index 0
+    dict for {key names} $pins {
+        lassign $key name root
+        set inst [$block findInst $name]
+        set box [[$inst findITerm [lindex $names 0]] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf leaf_x leaf_y net port
+            if {$port ne $root} continue
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance }
+        }
+        if {$best eq ""} { flow_fail "no ungated leaf buffer of $root for $name" }
+
+        set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
+        set net [odb::dbNet_create $block sram_clock_net_$index]
+        $net setSigType CLOCK
+        odb::dbITerm_connect [$buffer findITerm A] $best
+        odb::dbITerm_connect [$buffer findITerm Y] $net
+        foreach pin $names { odb::dbITerm_connect [$inst findITerm $pin] $net }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+    puts "FLOW clock: [llength $detached] SRAM clock pins on $index buffers of their own"
+}
+
+# Mean latency at the flops of one clock at the slow corner, in ps
+proc block_clock_latency {clock} {
+    estimate_parasitics -placement
+    return [mean_clock_arrival $clock SS]
+}
+
+# Delay the register clock's root until both trees' mean latencies agree
+proc block_balance_clocks {} {
+    set core [block_clock_latency clk]
+    set register [block_clock_latency reg_clk]
+    puts [format "FLOW clock: mean latency clk %.1f ps, reg_clk %.1f ps" $core $register]
+    set block [ord::get_db_block]
+    set port [$block findBTerm reg_clk]
+    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set unit [$block getDbUnitsPerMicron]
+    set location [list [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit) - 3.0}]]
+
+    set added 0
+    while {$core - $register > $::clock_balance_tolerance_ps} {
+        if {$added >= 40} { flow_fail "reg_clk is still [expr {$core - $register}] ps early after $added buffers" }
+        # a buffer's delay decides how many more go in at once
+        set step [expr {$added ? max(1, int(($core - $register) / $per_buffer)) : 1}]
+        for {set index 0} {$index < $step} {incr index} {
+            insert_buffer -buffer_cell $::clock_balance_buffer -net [[$port getNet] getName] \
+                -location $location -buffer_name reg_clk_balance_$added -net_name reg_clk_balance_net_$added
+            incr added
+        }
+        set before $register
+        set register [block_clock_latency reg_clk]
+        set per_buffer [expr {max(1.0, ($register - $before) / $step)}]
+        puts [format "FLOW clock: %d balance buffers, reg_clk %.1f ps" $added $register]
+    }
+    puts [format "FLOW clock: clk %.1f ps, reg_clk %.1f ps after %d balance buffers" $core $register $added]
+}
+
+# The clock gate behind a clock net, through buffers; empty for a port
+proc block_gate_of {net} {
+    while {$net ne "NULL"} {
+        set driver [block_driver $net]
+        if {$driver eq "NULL"} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return $driver }
+        if {![regexp {^BUF} $master]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Put buffers between a clock gate and its subtree
+proc block_delay_gate {gate count} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::clock_balance_buffer]
+    lassign [$gate getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        set output [[$gate findITerm GCLK] getNet]
+        set name [$gate getName]_delay_$::gate_delay_count
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        foreach term [$output getITerms] {
+            if {[$term isInputSignal]} {
+                $term disconnect
+                odb::dbITerm_connect $term $net
+            }
+        }
+        odb::dbITerm_connect [$buffer findITerm A] $output
+        odb::dbITerm_connect [$buffer findITerm Y] $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr ::gate_delay_count
+    }
+}
+
+# The tree builder balances the gated subtrees only roughly: after it, the
+# flops behind some clock gates came out up to 50 ps ahead of the ungated
+# flops, which asked for thousands of hold buffers. Each gate whose flops are
+# early on average gets delay buffers after it, in two rounds.
+proc block_balance_gates {} {
+    set ::gate_delay_count 0
+    set per_buffer 22.0
+    for {set round 1} {$round <= 2} {incr round} {
+        estimate_parasitics -placement
+        set sums {}
+        set ungated {}
+        dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set term [$inst findITerm CLK]
+            if {$term eq "NULL"} continue
+            set latency [expr {1e12 * [dict get $corners SS]}]
+            set gate [block_gate_of [$term getNet]]
+            if {$gate eq ""} {
+                lappend ungated $latency
+            } else {
+                dict lappend sums [$gate getName] $latency
+            }
+        }
+        set target [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
+        set added 0
+        set gates 0
+        dict for {name values} $sums {
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            set count [expr {int(($target - $mean) / $per_buffer + 0.5)}]
+            if {$count <= 0} continue
+            block_delay_gate [[ord::get_db_block] findInst $name] $count
+            incr added $count
+            incr gates
+        }
+        puts [format "FLOW clock: round %d, ungated flops at %.1f ps, %d delay buffers behind %d of %d clock gates" \
+            $round $target $added $gates [dict size $sums]]
+    }
+}
+
+proc block_clock_trees {} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+    set detached [block_detach_sram_clocks]
+
+    clock_tree_synthesis -root_buf $::clock_root_buffer -buf_list $::clock_buffers \
+        -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
+
+    block_hang_sram_clocks $detached
+    set ::clock_tree_built 1
+    block_balance_gates
+    block_balance_clocks
+}

@@ -45,7 +45,8 @@ set setup_margin 20
 set max_utilization 75
 
 # clock tree
-set hold_margin 15
+set clock_wire_layer M5
+set hold_margin 5
 
 # routing
 set global_route_adjustment 0.25

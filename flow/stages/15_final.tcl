@@ -1,0 +1,26 @@
+# Fill, extraction and the final database and netlist
+
+source [file dirname [info script]]/../lib/route.tcl
+
+flow_open_late 14_droute
+
+filler_placement $kit_fillers
+check_placement -verbose
+flow_connect_supplies
+flow_check_macros
+
+# timing on the extracted wires, each corner from the one rule set
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_rcx_rules
+write_spef $build_dir/15_final.spef
+foreach corner $flow_corners {
+    read_spef -corner $corner $build_dir/15_final.spef
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/15_final.electrical.rpt
+flow_report_cells
+flow_report_corners 15_final
+flow_write_endpoint_slacks 15_final
+
+write_verilog $build_dir/15_final.v
+write_def $build_dir/15_final.def
+flow_save 15_final
