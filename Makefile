@@ -36,9 +36,9 @@ synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/2_scan.odb
 floorplan: $(BUILD)/7_pdn.odb
 place: $(BUILD)/10_dplace.odb
-cts: $(BUILD)/11_cts.odb
-route: $(BUILD)/13_droute.odb
-final: $(BUILD)/14_final.odb
+cts: $(BUILD)/12_repair.odb
+route: $(BUILD)/14_droute.odb
+final: $(BUILD)/15_final.odb
 
 # CI: through global placement, then the floorplan and scan check on that database
 ci-flow: $(BUILD)/8_gplace.odb
@@ -107,9 +107,10 @@ $(eval $(call stage_rule,8_gplace,$(BUILD)/7_pdn.odb,$(PLACE_SETTINGS)))
 $(eval $(call stage_rule,9_repair,$(BUILD)/8_gplace.odb,$(REPAIR_SETTINGS)))
 $(eval $(call stage_rule,10_dplace,$(BUILD)/9_repair.odb,$(REPAIR_SETTINGS)))
 $(eval $(call stage_rule,11_cts,$(BUILD)/10_dplace.odb,$(CTS_SETTINGS),flow/lib/route.tcl $(CLOCK_FILE)))
-$(eval $(call stage_rule,12_groute,$(BUILD)/11_cts.odb,$(ROUTE_SETTINGS),flow/lib/route.tcl))
-$(eval $(call stage_rule,13_droute,$(BUILD)/12_groute.odb,$(ROUTE_SETTINGS),flow/lib/route.tcl))
-$(eval $(call stage_rule,14_final,$(BUILD)/13_droute.odb,$(ROUTE_SETTINGS),flow/lib/route.tcl))
+$(eval $(call stage_rule,12_repair,$(BUILD)/11_cts.odb,$(CTS_SETTINGS),flow/lib/route.tcl))
+$(eval $(call stage_rule,13_groute,$(BUILD)/12_repair.odb,$(ROUTE_SETTINGS),flow/lib/route.tcl))
+$(eval $(call stage_rule,14_droute,$(BUILD)/13_groute.odb,$(ROUTE_SETTINGS),flow/lib/route.tcl))
+$(eval $(call stage_rule,15_final,$(BUILD)/14_droute.odb,$(ROUTE_SETTINGS),flow/lib/route.tcl))
 
 # Floorplan and scan check
 CHECK_DB ?= $(BUILD)/10_dplace.odb
@@ -161,3 +162,51 @@ picture: $(BUILD)/10_dplace.odb
 # Everything CI runs, each step reported
 ci:
 	bash scripts/run_ci.sh $(THREADS)
+
+# Scan shift through every chain of a netlist, in Icarus
+SCAN_NETLIST ?= $(BUILD)/15_final.v
+.PHONY: scan-shift scan-shift-fails
+
+scan-shift:
+	bash scripts/scan_shift_check.sh $(SCAN_NETLIST)
+
+# The same check must catch a chain whose middle flop has SI tied low; the
+# script expects that failure and exits 0 only on a complete failing run
+scan-shift-fails:
+	SCAN_SHIFT_CASE=tests/cases/scan_cut_chain.awk bash scripts/scan_shift_check.sh $(SCAN_NETLIST)
+
+# The project's own layout checks, each failing when it can't run
+FINAL_DB := $(BUILD)/15_final.odb
+.PHONY: port-registers port-registers-fails clock-trees clock-trees-fails stage-margins stage-margins-fails layer-rc rc-correlation
+
+port-registers:
+	CHECK_DB=$(or $(CHECK_DB),$(FINAL_DB)) $(OPENROAD) -no_init -exit scripts/port_registers.tcl
+
+port-registers-fails:
+	! CHECK_DB=$(or $(CHECK_DB),$(FINAL_DB)) CHECK_CASE=tests/cases/port_limit_1um.tcl $(OPENROAD) -no_init -exit scripts/port_registers.tcl
+
+# limits at SS, figures at FF
+clock-trees:
+	CHECK_DB=$(or $(CHECK_DB),$(FINAL_DB)) CHECK_CORNER=SS $(OPENROAD) -no_init -exit scripts/clock_trees.tcl
+	CHECK_DB=$(or $(CHECK_DB),$(FINAL_DB)) CHECK_CORNER=FF $(OPENROAD) -no_init -exit scripts/clock_trees.tcl
+
+# a placed database has no tree, so the check must fail on it
+clock-trees-fails:
+	! CHECK_DB=$(BUILD)/10_dplace.odb CHECK_CORNER=SS $(OPENROAD) -no_init -exit scripts/clock_trees.tcl
+
+stage-margins:
+	bash scripts/stage_margins.sh
+
+stage-margins-fails:
+	! MARGIN_CASE=tests/cases/slower_cells.tcl bash scripts/stage_margins.sh
+
+# per-layer RC fitted to the routed database, written for the flow to read
+layer-rc: $(FINAL_DB)
+	RC_DB=$< RC_OUT=flow/$(BLOCK)/layer_rc.tcl $(OPENROAD) -no_init -exit -threads 4 scripts/fit_layer_rc.tcl
+
+rc-correlation: $(FINAL_DB)
+	RC_DB=$< $(OPENROAD) -no_init -exit -threads 4 scripts/rc_correlation.tcl
+
+rc-correlation-fails: $(FINAL_DB)
+	! RC_DB=$< RC_LAYER_RC=tests/cases/layer_rc_wrong.tcl RC_REPORT=$(BUILD)/rc_correlation_wrong.rpt \
+	    $(OPENROAD) -no_init -exit -threads 4 scripts/rc_correlation.tcl
