@@ -210,3 +210,39 @@ rc-correlation: $(FINAL_DB)
 rc-correlation-fails: $(FINAL_DB)
 	! RC_DB=$< RC_LAYER_RC=tests/cases/layer_rc_wrong.tcl RC_REPORT=$(BUILD)/rc_correlation_wrong.rpt \
 	    $(OPENROAD) -no_init -exit -threads 4 scripts/rc_correlation.tcl
+
+# Hand-off: GDS and views of the final database
+FINAL_GDS := $(BUILD)/15_final.gds
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS ?= SS FF
+HANDOFF_THREADS ?= 4
+HANDOFF_INPUTS := $(FINAL_DB) $(KIT) $(SETUP) $(CONSTRAINTS) flow/lib/flow.tcl flow/lib/route.tcl scripts/write_views.tcl
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(BLOCK),.lef .v .pg.v .spef \
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _func_$(corner).sdc _shift_$(corner).sdc))
+write_views = VIEWS_DB=$(FINAL_DB) VIEWS_DIR=$(HANDOFF_DIR) VIEWS_STEP=$(1) VIEWS_CORNER=$(2) THREADS=$(HANDOFF_THREADS) \
+    /usr/bin/time -f "views $(1) $(2): %e s, %M KB" $(OPENROAD) -no_init -exit -threads $(HANDOFF_THREADS) \
+    scripts/write_views.tcl 2>&1 | tee $(LOGS)/views_$(1)_$(2).log | { grep -E "^(VIEWS|FLOW-FAIL|\[ERROR|Error|views )" || true; }
+.PHONY: gds handoff signoff
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DB) $(KIT) scripts/write_gds.py
+	@mkdir -p $(LOGS)
+	/usr/bin/time -f "gds: %e s, %M KB" $(PYTHON_EXE) scripts/write_gds.py $< $@ 2>&1 | tee $(LOGS)/gds.log
+
+handoff: $(FINAL_GDS) $(HANDOFF_VIEWS)
+
+# The physical step extracts the SPEF that each corner reads
+$(addprefix $(HANDOFF_DIR)/$(BLOCK),.lef .v .pg.v .spef) &: $(HANDOFF_INPUTS)
+	@mkdir -p $(HANDOFF_DIR) $(LOGS)
+	$(call write_views,physical,SS)
+
+$(HANDOFF_DIR)/$(BLOCK)_%.lib $(HANDOFF_DIR)/$(BLOCK)_func_%.sdc: $(HANDOFF_DIR)/$(BLOCK).spef $(HANDOFF_INPUTS)
+	$(call write_views,func,$*)
+
+$(HANDOFF_DIR)/$(BLOCK)_shift_%.sdc: $(HANDOFF_DIR)/$(BLOCK).spef $(HANDOFF_INPUTS)
+	$(call write_views,shift,$*)
+
+# The whole flow from a clean checkout, the signoff command and the project's own checks (hours)
+signoff:
+	bash scripts/run_signoff.sh $(THREADS)

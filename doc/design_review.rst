@@ -80,8 +80,9 @@ exist yet is marked open.
        east-west capacity.
      - A macro-free corridor about 40 um tall on M4 and M6, with the register slice at the
        corner; M5 and M7 take the north-south runs.
-     - run trial-3: the corridor is clear, but the global route estimate has 944 overflow
-       east of the near queue (open)
+     - runs trial-3 and place-9ae7c17: the corridor stays clear; the near pins left the
+       south edge under the near queue, which took the placement estimate from 944 to 74
+       overflow, and global routing after the clock tree ends with none (run route-1)
    * - DR-10
      - serious
      - A table entry is held for the round trip plus the copier's own stages, so a table of
@@ -97,18 +98,24 @@ exist yet is marked open.
      - Facing pairs (R0 beside MY) around shared pin channels, never rotated by 90 degrees,
        held by the CI floorplan check.
      - floorplan check in CI (``make floorplan-check-fails`` shows it rejecting a turned
-       SRAM); global route overflow at the macro channels (open)
+       SRAM); soft placement blockages keep logic out of the pin channels, and global
+       routing ends with no overflow (run route-1)
    * - DR-12
      - serious
      - Gated output registers on a long clock tree leave no room in the far outputs' 491 ps.
-     - Port output flops are not behind clock gates and sit on an early clock branch.
-     - first clock tree run, output slack at SS (open)
+     - Port output flops are not behind clock gates. The sign-off counts port budgets from
+       the mean clock arrival at the registers and checks the skew of port registers
+       against that mean, so the early branch was dropped and the tree is balanced instead
+       (gated subtrees delayed to the ungated flops' mean).
+     - runs cts-3 and route-1: port output slack at SS with propagated clocks; the sign-off's
+       port skew item
    * - DR-13
      - minor
      - About 1,900 SRAM inputs need hold cells at FF that the area estimate left out.
      - Hold cells are in the area estimate; the derate direction at FF is stated in the
        constraints.
-     - first clock tree run, hold at FF (open)
+     - run cts-3: 12,758 hold buffers for 6,262 endpoints, about 950 of them SRAM inputs
+       and 2,600 port input registers; the cell count passes the 100,000 ceiling (open)
    * - DR-14
      - minor
      - A rectangle with the notch blocked reads the wrong utilization.

@@ -83,8 +83,8 @@ Stages
      - rails, straps, macro grids
      - a supply net that fails ``check_power_grid``, a supply pin off its net
    * - 8 gplace
-     - ``8_gplace.odb``
-     - port buffers, timing-driven global placement at SS
+     - ``8_gplace.odb``, ``scan_chains.rpt``
+     - port buffers, timing-driven global placement at SS, scan chains stitched by place
      - any ``check_setup`` warning (unconstrained endpoint, missing port delay, loop), a
        supply pin off its net
    * - 9 repair
@@ -95,6 +95,29 @@ Stages
      - ``10_dplace.odb``, ``10_dplace.v``
      - detailed placement, a global route for congestion
      - ``check_placement``, an illegal macro, a supply pin off its net, ``check_power_grid``
+   * - 11 cts
+     - ``11_cts.odb``
+     - clock trees from ``clock.tcl``, chains regrouped by clock leaf, detailed placement;
+       SS and FF loaded from here on
+     - a SRAM without an ungated leaf nearby, ``reg_clk`` not balanced after 40 buffers,
+       ``check_placement``
+   * - 12 repair
+     - ``12_repair.odb``, ``12_repair.v``, ``12_repair.endpoints``
+     - setup repair at SS, hold repair at both corners, detailed placement
+     - ``check_placement``, a supply pin off its net
+   * - 13 groute
+     - ``13_groute.odb``, ``13_groute.guide``
+     - global route on M2 to M7 (clocks from M4), then slew, setup and hold repair on its
+       parasitics with incremental routing
+     - overflow left after 30 rounds
+   * - 14 droute
+     - ``14_droute.odb``, ``14_droute.drc.rpt``
+     - detailed route
+     -
+   * - 15 final
+     - ``15_final.odb``, ``.v``, ``.def``, ``.spef``, ``15_final.endpoints``
+     - filler cells, extraction with the kit's rules, timing at both corners
+     - ``check_placement``, an illegal macro, a supply pin off its net
 
 Every OpenROAD stage reads the functional SDC and fails on any object in it that matches
 nothing. Placement and repair add cells with open supply pins, so every stage from the power
@@ -228,6 +251,19 @@ and M9 use a cut pitch of 0.078 and 0.114 um, because pdngen's default spacing b
 kit's via rules there. Each SRAM has its supplies as M4 stripes across its width, so a macro
 grid puts M5 straps at 2.7 um pitch over every SRAM and connects them to M4 and M6.
 
+Scan chains
+-----------
+
+Sixteen chains are stitched right after global placement, because their order follows the
+placement. Each clock gets chains in proportion to its flops, at least one: ``clk`` has 15
+chains of 1,580 or 1,581 flops and ``reg_clk`` one of 186, since a chain never mixes clocks.
+A clock's flops are cut into bands by height, one band a chain, and each band is walked in
+rows of 4.32 um in alternating direction. Every scan port gets a ``BUFx2`` at its pin.
+``SDFHx1`` has only QN, so each flop inverts and a chain of odd length inverts its data.
+Once the clock trees exist, each chain keeps its flops but is regrouped by the leaf net that
+clocks them, because neighbours on one leaf need no hold buffer on the shift path.
+``scan_chains.rpt`` lists each chain's clock, length, ends and leaf count.
+
 Placement and repair
 --------------------
 
@@ -238,6 +274,32 @@ estimated congestion (1.16 to 1.14), reverted each time and doubled the stage's 
 Repair then spreads the tie cells, fixes slew, capacitance and fanout, and repairs setup
 with the 20 ps margin below, using LVT and SLVT sizes. Detailed placement legalizes, and a
 global route (ten rounds at most) gives the overflow of each layer as a congestion estimate.
+
+Clock trees
+-----------
+
+``flow/batfish_pme/clock.tcl`` builds one tree per clock port with the kit's ``BUFx4`` to
+``BUFx16f`` and a ``BUFx16f`` root, with clock wires estimated on M5 because clocks route
+on M4 and above. The steps around the tree builder are the block's own:
+
+1. The 42 SRAM clock pins leave the ``clk`` net before the tree is built. Each SRAM then
+   gets a ``BUFx16f`` at its clock pins, driven from the net two levels above the nearest
+   leaf buffer that no clock gate drives. A SRAM clock pin loads 25 fF, and eight of them
+   straight on one tree net had slowed every leaf below it by up to 390 ps (run cts-1).
+2. The tree builder treats the 160 clock gates as sinks of their own and balances them
+   only roughly, so the flops behind some gates came out up to 50 ps ahead of the rest.
+   Each gate whose flops are early on average gets ``BUFx4`` delay buffers after it, in
+   two rounds against the mean of the ungated flops.
+3. ``reg_clk`` has only 186 flops, so its tree is about 220 ps shorter. Buffers go in at
+   its root until its mean latency is within 10 ps of ``clk``'s, because control commands
+   cross between the two on the shared edge.
+
+Port registers get no branch of their own. The sign-off counts port budgets from the mean
+clock arrival at the registers, and the SDCs take that arrival from the built tree
+(``at_mean_arrival``) once ``::clock_tree_built`` is set, which every stage from 11 on does.
+From the tree on, the flow also takes ``scan_en`` and ``test_mode`` out of timing with a
+false path: with propagated clocks their freed 0 ps input delay was timed against every SE
+pin and asked for a hold buffer on each.
 
 Floorplan check
 ---------------

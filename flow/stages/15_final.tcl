@@ -1,4 +1,4 @@
-# Fill, extraction and the final database and netlist
+# Fill, the final database and netlist, then timing on extracted wires
 
 source [file dirname [info script]]/../lib/route.tcl
 
@@ -9,7 +9,12 @@ check_placement -verbose
 flow_connect_supplies
 flow_check_macros
 
-# timing on the extracted wires, each corner from the one rule set
+# Extraction rewrites the wires and drops the router's patches, so the
+# database, DEF and netlist are written first.
+write_verilog $build_dir/15_final.v
+write_def $build_dir/15_final.def
+flow_save 15_final
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_rcx_rules
 write_spef $build_dir/15_final.spef
@@ -20,7 +25,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_di
 flow_report_cells
 flow_report_corners 15_final
 flow_write_endpoint_slacks 15_final
-
-write_verilog $build_dir/15_final.v
-write_def $build_dir/15_final.def
-flow_save 15_final
