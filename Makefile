@@ -154,10 +154,11 @@ four-state:
 four-state-fails:
 	! FOUR_STATE_PATCH=tests/four_state/broken_reset.patch bash scripts/four_state_check.sh
 
-# Layout picture of the placed design, committed as doc/layout_placed.png
-picture: $(BUILD)/10_dplace.odb
+# Layout pictures, committed as doc/layout_placed.png and doc/layout_routed.png
+picture: $(BUILD)/10_dplace.odb $(BUILD)/15_final.odb
 	PICTURE_DB=$(BUILD)/10_dplace.odb PICTURE_DEF=$(BUILD)/10_dplace.def $(OPENROAD) -no_init -exit scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/10_dplace.def doc/layout_placed.png
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/15_final.def doc/layout_routed.png routed
 
 # Everything CI runs, each step reported
 ci:

@@ -344,32 +344,86 @@ behind clock gates show as unconstrained in OpenROAD's ``check_setup``; sign-off
 Margins per stage
 -----------------
 
+Each stage repairs to a margin that the next one is expected to use up. The figures in the
+last column come from runs cts-3 and route-1.
+
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Setup
      - Hold
+     - Seen at the next stage
    * - placement and repair (ideal clocks, placement parasitics, SS)
      - 20 ps slack after the 35 ps uncertainty
      - not repaired
-   * - clock tree (propagated clocks, SS and FF)
-     - 0 ps
-     - 10 ps at FF beyond the 10 ps uncertainty
+     - worst setup slack went from +26.5 to -36.4 ps with the tree, before its repair
+       (run cts-3)
+   * - clock tree and repair (propagated clocks, placement parasitics, SS and FF)
+     - 20 ps
+     - 5 ps at both corners beyond the 10 ps uncertainty
+     - with global-route parasitics the worst setup slack went from +24.8 to -233.7 ps and
+       hold at FF from -2.1 to -143.2 ps (run route-1)
+   * - global route (no repair)
+     - none
+     - none
+     - see the stage margin check on the routed database
    * - routing (extracted parasitics)
      - no endpoint that meets timing after the tree misses by more than 20 ps
      - 0 ps at FF
+     - the sign-off
 
-Only the first row is implemented. The 20 ps at placement is held back for the clock tree's
-skew and for the difference between placement and routed parasitics.
+The tree's setup margin of 20 ps does not cover what global routing showed. The loss comes
+from long wires that the placement estimate prices too low, the clock's leaf nets among them:
+a gated subtree whose 64 flops spread along the datapath had a 140 ps wire to one flop under
+global-route parasitics. ``make stage-margins`` measures the change per endpoint from the
+repaired tree to the routed database and writes the distribution.
+
+Own checks
+----------
+
+The checks that the signoff command does not make are the project's own scripts. Each fails
+when it cannot run, and each has a ``-fails`` target that shows it failing on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it holds
+     - Failing case
+   * - ``floorplan-check``
+     - utilization on the L, keep-outs, pin edges, macro orientation, top signal layer, scan
+       flops and 16 chains of one clock each, balanced within one flop per clock
+     - one queue SRAM turned by 90 degrees
+   * - ``scan-shift``
+     - a pseudo-random sequence through every chain of a netlist in Icarus, each chain's
+       length measured, lengths adding up to the scan flops, no X after a chain fills
+     - one SI tied low in the middle chain
+   * - ``four-state``
+     - no control output unknown after reset, from all-X registers
+     - one valid flop without its reset
+   * - ``port-registers``
+     - every port's register within 60 um of its pin (Manhattan)
+     - the limit set to 1 um
+   * - ``clock-trees``
+     - insertion delay at most 400 ps and flop skew at most 80 ps at SS, figures at FF,
+       and the two trees' mean latencies
+     - a placed database without a tree
+   * - ``stage-margins``
+     - no endpoint with setup slack of 0 ps or more after the tree below -20 ps after routing
+     - every cell 10% slower in the routed session
+   * - ``layer-rc``, ``rc-correlation``
+     - per-layer wire and via RC fitted to extraction on the routed database, then wire delay
+       of each net over 20 um at its far sink, placement estimate against extraction: median
+       within 5%, 95th percentile within 12%
+     - every signal layer at 100 ohm/um and 0.3 fF/um
 
 Not done yet
 ------------
 
-- Clock tree synthesis; ``clock.tcl`` is a stub until that stage is written. The SRAM clock
-  pins must then be kept off the register tree's balancing, and port output flops must sit on
-  an early branch.
-- Hold repair and a second (FF) corner in the flow; placement repairs setup at SS only.
-- Scan stitching into 16 chains; SI holds each flop's own output until then.
-- Global and detailed routing, fill, GDS, extraction and the IR analysis.
-- ``eco.tcl`` is empty: there is no ECO yet.
+- Repair on routed parasitics. With global-route parasitics every buffer that the repair
+  inserts reroutes the whole design, so the stage after global routing repairs nothing; the
+  misses go to an ECO stage on the routed database (``eco.tcl`` is still empty).
+- The per-layer RC fitted to the routed database is written to ``flow/batfish_pme/layer_rc.tcl``
+  by ``make layer-rc`` but is not yet read by the flow, whose estimates still use the kit's
+  ``setRC.tcl`` and M5 for clock wires.

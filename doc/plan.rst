@@ -214,10 +214,16 @@ transactions in flight are discarded on both sides. Miss, page-done, failure and
 live in the ``clk`` domain as levels, so a register reset loses none of them and ``ctl_irq``
 rises again after it. The interface specification gives what each reset leaves behind.
 
-Every flop is a scan flop (``SDFHx1``, which has only QN) in 16 chains balanced by length,
-one clock per chain, ordered by placement. The scan ports stand in the RTL with ``scan_out``
-tied low until the flow stitches the chains. In ``shift`` both clock ports run at 10 ns and
-``scan_en`` and ``test_mode`` are held by case analysis.
+Every flop is a scan flop (``SDFHx1``, which has only QN) in 16 chains, one clock per chain,
+ordered by placement. The scan ports stand in the RTL with ``scan_out`` tied low, and the
+flow stitches the chains after placement. Because a chain never mixes clocks, ``clk`` gets 15
+chains of 1,580 or 1,581 flops and ``reg_clk`` one chain of its 186 flops. In ``shift`` both
+clock ports run at 10 ns and ``scan_en`` and ``test_mode`` are held by case analysis.
+
+Each clock port gets one balanced tree. The SRAMs hang on the ``clk`` tree behind a buffer
+each, the subtrees behind clock gates are delayed to the mean latency of the ungated flops,
+and the ``reg_clk`` tree is delayed at its root to the same mean, so that the two clocks
+meet on the shared edge with no skew between them beyond the tree's own.
 
 Floorplan
 ---------
@@ -273,8 +279,9 @@ Budgets
      - host 530 ps, near 470 ps, far 650 ps, AXI4-Lite 940 ps of the 2,352 ps register clock;
        every port is registered close to its pin
    * - Far outputs
-     - 1,176 - 650 - 35 = 491 ps for clock latency, clock to output and the pin driver, so
-       port output flops are not behind clock gates and sit on an early clock branch
+     - 1,176 - 650 - 35 = 491 ps for clock to output and the pin driver, counted from the
+       mean clock arrival at the registers, so port output flops are not behind clock gates
+       and are balanced with the rest of the tree
    * - Write latency
      - 12 cycles; the pipeline uses 9 on the far port
    * - Copier

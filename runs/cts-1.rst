@@ -81,4 +81,37 @@ The clock tree check (``make clock-trees`` on ``12_repair.odb``) reads at SS: ``
 326.2 to 422.5 ps, ``reg_clk`` flops 321.9 to 341.3 ps, and the two trees' means 12.2 ps apart.
 Its own limits of 400 ps insertion and 80 ps spread are missed.
 
+cts-4: the kit's clock wire RC in place of M5's
+-----------------------------------------------
+
+Global routing of cts-3 (run route-1) showed far worse clock arrival than the M5 estimate, so
+the tree was built once more with the kit's own clock wire RC (51 ohm/um) in a scratch build.
+The tree came out longer and the global route no better:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cts-3 (M5)
+     - cts-4 (kit)
+   * - mean ``clk`` latency at SS after the tree (ps)
+     - 317
+     - 420
+   * - delay buffers behind clock gates
+     - 140
+     - 330
+   * - cells after repair
+     - 120,422
+     - 126,592
+   * - worst setup at SS / hold at FF after repair, placement parasitics (ps)
+     - +24.8 / -2.1
+     - +2.9 / -8.1
+   * - the same on global-route parasitics (ps)
+     - -233.7 / -143.2
+     - -215.3 / -231.5
+
+cts-3 went on to detailed routing. The cause that both share is the gated subtrees: a clock
+gate drives 64 flops of one 64-bit slice, and those flops sit wherever their datapath puts
+them, so the subtree's leaf wires are long whatever the estimate.
+
 Not checked here: anything on routed wires.

@@ -71,3 +71,19 @@ load_ff = 4
 workload = "test=workload"
 from_ns = "mixed_start_ns"
 to_ns = "mixed_end_ns"
+
+# Outputs and inputs that the interface fixes or leaves unused
+[[allow]]
+what = "constant_output"
+names = ["ctl_bresp[0]", "ctl_rresp[0]"]
+reason = "the control port answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["near_arid[5]", "far_arid[5]"]
+reason = "read IDs are {00, host tag} for host reads and {1, table entry} for copier reads; the copier table has 23 entries at COPY_OUTSTANDING 16, so entry bit 5 and ID bit 5 stay 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_wdata[26]", "ctl_wdata[27]", "ctl_wdata[28]", "ctl_wdata[29]", "ctl_wdata[30]"]
+reason = "no writable register field uses write data bits 30 to 26 (frame numbers are 26 bits wide)"

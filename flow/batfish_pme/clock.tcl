@@ -244,7 +244,7 @@ proc block_balance_gates {} {
 }
 
 proc block_clock_trees {} {
-    set_wire_rc -clock -layer $::clock_wire_layer
+    if {$::clock_wire_layer ne ""} { set_wire_rc -clock -layer $::clock_wire_layer }
     set detached [block_detach_sram_clocks]
 
     clock_tree_synthesis -root_buf $::clock_root_buffer -buf_list $::clock_buffers \

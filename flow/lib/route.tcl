@@ -13,8 +13,8 @@ proc flow_constraints {} {
         set_false_path -from [get_ports $port]
     }
 
-    # clock nets route on M4 and up, so their estimate takes a clock layer's RC
-    set_wire_rc -clock -layer $::clock_wire_layer
+    # clock nets may be estimated on one layer's RC instead of the kit's mix
+    if {$::clock_wire_layer ne ""} { set_wire_rc -clock -layer $::clock_wire_layer }
 }
 
 set kit_rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules

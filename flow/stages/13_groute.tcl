@@ -1,4 +1,4 @@
-# Global route, repair against its parasitics, and a second global route for the repaired netlist
+# Global route
 
 source [file dirname [info script]]/../lib/route.tcl
 
@@ -8,19 +8,10 @@ set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $global_
 
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/13_groute.congestion.rpt -verbose
 estimate_parasitics -global_routing
-flow_report_corners 13_groute_before_repair
 
-# Incremental routing reroutes the whole design for every hold buffer (an hour
-# did not see the first pass end), so repair runs on the first route's
-# parasitics and the repaired netlist is routed again from scratch.
-repair_design -max_utilization $max_utilization
-flow_repair_timing
-detailed_placement
-check_placement -verbose
-flow_connect_supplies
-
-global_route -congestion_iterations 30 -congestion_report_file $build_dir/13_groute.congestion.rpt -verbose
-estimate_parasitics -global_routing
+# No repair here. With global-route parasitics every inserted buffer reroutes
+# the whole design (RSZ calls FastRoute per change), and the first hold pass
+# had not ended after an hour. Misses are repaired on the routed database.
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/13_groute.electrical.rpt
 flow_report_cells
 flow_report_corners 13_groute

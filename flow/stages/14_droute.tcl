@@ -5,8 +5,7 @@ source [file dirname [info script]]/../lib/route.tcl
 flow_open_late 13_groute
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
-detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-    -droute_end_iter $detailed_route_iterations -output_drc $build_dir/14_droute.drc.rpt -verbose 1
+detailed_route -droute_end_iter $detailed_route_iterations -output_drc $build_dir/14_droute.drc.rpt -verbose 1
 
 set violations [detailed_route_num_drvs]
 puts "FLOW 14_droute: $violations routing violations"
