@@ -155,10 +155,10 @@ four-state-fails:
 	! FOUR_STATE_PATCH=tests/four_state/broken_reset.patch bash scripts/four_state_check.sh
 
 # Layout pictures, committed as doc/layout_placed.png and doc/layout_routed.png
-picture: $(BUILD)/10_dplace.odb $(BUILD)/15_final.odb
+picture: $(BUILD)/10_dplace.odb $(BUILD)/15_final.gds
 	PICTURE_DB=$(BUILD)/10_dplace.odb PICTURE_DEF=$(BUILD)/10_dplace.def $(OPENROAD) -no_init -exit scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/10_dplace.def doc/layout_placed.png
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/15_final.def doc/layout_routed.png routed
+	$(PYTHON_EXE) scripts/layout_routed_picture.py $(BUILD)/15_final.gds doc/layout_routed.png
 
 # Everything CI runs, each step reported
 ci:
@@ -178,7 +178,7 @@ scan-shift-fails:
 
 # The project's own layout checks, each failing when it can't run
 FINAL_DB := $(BUILD)/15_final.odb
-.PHONY: port-registers port-registers-fails clock-trees clock-trees-fails stage-margins stage-margins-fails layer-rc rc-correlation
+.PHONY: port-registers port-registers-fails clock-trees clock-trees-fails stage-margins stage-margins-fails layer-rc rc-correlation rc-correlation-fails
 
 port-registers:
 	CHECK_DB=$(or $(CHECK_DB),$(FINAL_DB)) $(OPENROAD) -no_init -exit scripts/port_registers.tcl
@@ -202,14 +202,14 @@ stage-margins-fails:
 	! MARGIN_CASE=tests/cases/slower_cells.tcl bash scripts/stage_margins.sh
 
 # per-layer RC fitted to the routed database, written for the flow to read
-layer-rc: $(FINAL_DB)
-	RC_DB=$< RC_OUT=flow/$(BLOCK)/layer_rc.tcl $(OPENROAD) -no_init -exit -threads 4 scripts/fit_layer_rc.tcl
+layer-rc:
+	RC_DB=$(FINAL_DB) RC_OUT=flow/$(BLOCK)/layer_rc.tcl $(OPENROAD) -no_init -exit -threads 4 scripts/fit_layer_rc.tcl
 
-rc-correlation: $(FINAL_DB)
-	RC_DB=$< $(OPENROAD) -no_init -exit -threads 4 scripts/rc_correlation.tcl
+rc-correlation:
+	RC_DB=$(FINAL_DB) $(OPENROAD) -no_init -exit -threads 4 scripts/rc_correlation.tcl
 
-rc-correlation-fails: $(FINAL_DB)
-	! RC_DB=$< RC_LAYER_RC=tests/cases/layer_rc_wrong.tcl RC_REPORT=$(BUILD)/rc_correlation_wrong.rpt \
+rc-correlation-fails:
+	! RC_DB=$(FINAL_DB) RC_LAYER_RC=tests/cases/layer_rc_wrong.tcl RC_REPORT=$(BUILD)/rc_correlation_wrong.rpt \
 	    $(OPENROAD) -no_init -exit -threads 4 scripts/rc_correlation.tcl
 
 # Hand-off: GDS and views of the final database

@@ -1,6 +1,5 @@
-# Draws a placed or routed DEF as a PNG: cell area grey, SRAMs and their keep-outs red,
-# and with "routed" as a third argument the signal wires of M2 to M7 as well.
-# Usage: $PYTHON_EXE scripts/layout_picture.py DEF PNG [routed]
+# Draws a placed or routed DEF as a PNG: cell area grey, SRAMs and their keep-outs red.
+# Usage: $PYTHON_EXE scripts/layout_picture.py DEF PNG
 import os
 import sys
 
@@ -8,7 +7,6 @@ import pya
 
 def_file = sys.argv[1]
 png_file = sys.argv[2]
-routed = len(sys.argv) > 3 and sys.argv[3] == "routed"
 lef_folder = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 
 # LEF views of the kit
@@ -22,7 +20,7 @@ config.lef_files = [os.path.join(lef_folder, name) for name in (
     "fakeram_256x64.lef",
     "fakeregfile_128x64.lef")]
 config.produce_cell_outlines = True
-config.produce_routing = routed
+config.produce_routing = False
 config.produce_special_routing = False
 layout = pya.Layout()
 layout.read(def_file, options)
@@ -32,18 +30,12 @@ view.show_layout(layout, False)
 view.max_hier()
 view.add_missing_layers()
 
-# cell outlines, placement blockages and, for a routed design, signal wires
+# cell outlines and placement blockages only
 style = {"OUTLINE": (0xb8c4d0, 0), "PLACEMENT_BLK": (0xc0392b, 5)}
-if routed:
-    style.update({"M2": (0x7fb3d5, 1), "M3": (0x76d7c4, 1), "M4": (0xf7dc6f, 1),
-                  "M5": (0xf0b27a, 1), "M6": (0xbb8fce, 1), "M7": (0x85929e, 1)})
 node = view.begin_layers()
 while not node.at_end():
     props = node.current()
     name = props.source_name.split(" ")[0]
-    if routed and not name.endswith(".NET") and name.split(".")[0] in ("M2", "M3", "M4", "M5", "M6", "M7"):
-        name = ""
-    name = name.split(".")[0]
     props.visible = name in style
     if name in style:
         props.fill_color = style[name][0]

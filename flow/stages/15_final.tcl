@@ -4,7 +4,15 @@ source [file dirname [info script]]/../lib/route.tcl
 
 flow_open_late 14_droute
 
-filler_placement $kit_fillers
+# every threshold voltage in a row needs fillers of its own implant
+set fillers {}
+foreach filler $kit_fillers {
+    foreach flavor {L SL R} {
+        set name [regsub {_[A-Z]+$} $filler _$flavor]
+        if {[[ord::get_db] findMaster $name] ne "NULL" && $name ni $fillers} { lappend fillers $name }
+    }
+}
+filler_placement $fillers
 check_placement -verbose
 flow_connect_supplies
 flow_check_macros
