@@ -178,18 +178,20 @@ scan-shift-fails:
 
 # The project's own layout checks, each failing when it can't run
 FINAL_DB := $(BUILD)/15_final.odb
+LAYOUT_DB ?= $(FINAL_DB)
 .PHONY: port-registers port-registers-fails clock-trees clock-trees-fails stage-margins stage-margins-fails layer-rc rc-correlation rc-correlation-fails
 
 port-registers:
-	CHECK_DB=$(or $(CHECK_DB),$(FINAL_DB)) $(OPENROAD) -no_init -exit scripts/port_registers.tcl
+	CHECK_DB=$(LAYOUT_DB) $(OPENROAD) -no_init -exit scripts/port_registers.tcl
 
 port-registers-fails:
-	! CHECK_DB=$(or $(CHECK_DB),$(FINAL_DB)) CHECK_CASE=tests/cases/port_limit_1um.tcl $(OPENROAD) -no_init -exit scripts/port_registers.tcl
+	! CHECK_DB=$(LAYOUT_DB) CHECK_CASE=tests/cases/port_limit_1um.tcl $(OPENROAD) -no_init -exit scripts/port_registers.tcl
 
 # limits at SS, figures at FF
+LAYOUT_SPEF ?= $(BUILD)/15_final.spef
 clock-trees:
-	CHECK_DB=$(or $(CHECK_DB),$(FINAL_DB)) CHECK_CORNER=SS $(OPENROAD) -no_init -exit scripts/clock_trees.tcl
-	CHECK_DB=$(or $(CHECK_DB),$(FINAL_DB)) CHECK_CORNER=FF $(OPENROAD) -no_init -exit scripts/clock_trees.tcl
+	CHECK_DB=$(LAYOUT_DB) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_CORNER=SS $(OPENROAD) -no_init -exit scripts/clock_trees.tcl
+	CHECK_DB=$(LAYOUT_DB) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_CORNER=FF $(OPENROAD) -no_init -exit scripts/clock_trees.tcl
 
 # a placed database has no tree, so the check must fail on it
 clock-trees-fails:

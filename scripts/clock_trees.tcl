@@ -1,6 +1,6 @@
 # Insertion delay and skew of the clock trees at one corner
 #
-# [CHECK_DB=DATABASE] [CHECK_CORNER=SS|FF] [CHECK_CASE=CASE] openroad -no_init -exit scripts/clock_trees.tcl
+# [CHECK_DB=DATABASE] [CHECK_SPEF=SPEF] [CHECK_CORNER=SS|FF] [CHECK_CASE=CASE] openroad -no_init -exit scripts/clock_trees.tcl
 #
 # DATABASE defaults to the clock tree database, timed with placement
 # parasitics. The limits apply at SS; FF gives figures.
@@ -79,7 +79,16 @@ if {[info exists ::env(CHECK_CASE)]} {
 set ::clock_tree_built 1
 flow_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# a routed database is timed on its extracted wires, any other on the placement estimate
+if {[info exists ::env(CHECK_SPEF)]} {
+    if {![file exists $::env(CHECK_SPEF)]} { fail "no parasitics $::env(CHECK_SPEF)" }
+    read_spef $::env(CHECK_SPEF)
+    puts "parasitics: $::env(CHECK_SPEF)"
+} else {
+    estimate_parasitics -placement
+    puts "parasitics: placement estimate"
+}
 
 # registers straight behind the interface ports
 set block [ord::get_db_block]

@@ -35,8 +35,8 @@ step scan-shift make scan-shift SCAN_NETLIST="$final.v"
 step scan-shift-fails make scan-shift-fails SCAN_NETLIST="$final.v"
 step four-state make four-state
 step four-state-fails make four-state-fails
-step port-registers make port-registers CHECK_DB="$final.odb"
-step clock-trees make clock-trees CHECK_DB="$final.odb"
+step port-registers make port-registers
+step clock-trees make clock-trees
 step stage-margins make stage-margins
 step rc-correlation make rc-correlation
 
