@@ -60,5 +60,48 @@ SRAMs (7,022 um2).
      - not run
      - 16,018
 
-Each run that decided something has a record beside this table: ``trial-1.rst`` and
-``trial-3.rst`` (which also covers trial-2).
+   * - place-9ae7c17
+     - 0857089, near pins between the queues, stitched chains
+     - detailed placement
+     - 103,250 (23,896 flops)
+     - +26.5 / +455.3
+     - 0
+     - not run
+     - 74
+     - not run
+     - 16,072
+   * - cts-2
+     - 0857089, flow at 64d6cc0 before gate balancing
+     - hold repair, stopped at the buffer limit
+     - not written
+     - -39.8 before repair (propagated clocks)
+     - not recorded
+     - -105.3 at FF before repair; 23,105 buffers, then RSZ-0060
+     - not run
+     - not run
+     - not written
+   * - cts-3
+     - 0857089, flow at 64d6cc0
+     - repair after the clock tree
+     - 120,422 (23,896 flops)
+     - +24.8 (propagated clocks, SS)
+     - 0
+     - -2.1 at FF (12,758 hold buffers)
+     - not run
+     - not run
+     - 18,014
+   * - route-1
+     - 0857089, flow at 1c436b1
+     - GDS, whole sign-off run
+     - 120,422 (23,896 flops)
+     - -400.4 (sign-off, SS, extracted)
+     - -43,980
+     - -135.2 at FF, 1,825 endpoints
+     - 0 (global route)
+     - 0 after detailed routing; sign-off DRC and LVS pass
+     - 18,014
+
+Each run that decided something has a record beside this table: ``trial-1.rst``,
+``trial-3.rst`` (which also covers trial-2), ``place-9ae7c17.rst``, ``cts-1.rst`` (runs cts-1
+to cts-3) and ``route-1.rst``. From cts-2 on, timing is with propagated clocks at SS for
+setup and FF for hold; route-1's figures are the sign-off's own, on extracted parasitics.
