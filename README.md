@@ -8,9 +8,10 @@ level on ASAP7 with 22 SRAMs, built for 850 MHz at SS (0.63 V, 100 C).
 
 ![Routed batfish_pme](doc/layout_routed.png)
 
-The picture shows the routed design (L-shaped die, notch for the management core in the
-northeast; red boxes are the SRAMs). It is made by `scripts/layout_picture.py` from the final
-database (`make picture`).
+The picture shows the routed design of run route-1, M2 to M7 with the power straps (L-shaped
+die, notch for the management core in the northeast; the two queues' SRAM blocks sit on the
+south edge). It is drawn by `scripts/layout_routed_picture.py` from the final GDS (`make
+picture`), which also redraws the placed view `doc/layout_placed.png`.
 
 ## Status
 
@@ -77,8 +78,11 @@ Open, by class (figures in `signoff/pending`):
 - Clocks: port registers up to 78.0 ps off the mean clock arrival (limit 58.8 ps, 102 of 7,226
   at SS), and 69 clock pins over the 60 ps slew limit at TT (worst 390.1 ps).
 
-Not run or not checked: the copy rate at `COPY_OUTSTANDING` 16 and 48 on its own (the bench
-may not override the parameter, so only the built value, 16, is measured).
+Not run or not checked: `make signoff` in one piece from a clean checkout (route-1 ran the
+same stages, the command and every own check one at a time, with the tree and repair built
+in a scratch folder and copied in); the copy rate at `COPY_OUTSTANDING` 16 and 48 on its own
+(the bench may not override the parameter, so only the built value, 16, is measured); an ECO
+stage on the routed database (`flow/batfish_pme/eco.tcl` is still empty).
 
 ## Tools
 
