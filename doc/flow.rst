@@ -147,10 +147,10 @@ used, and ABC maps for delay at the 1,176 ps period with the kit's speed script.
 
 The scan stage replaces each plain flop by ``SDFHx1`` under the same name, and then removes
 the buffers that ABC inserted for its own load model (about 9,000 on the full netlist),
-because repair buffers the placed design where it needs them. Note that the
-kit's Liberty gives ``SDFHx1`` the function ``QN = D`` while its Verilog model and
-``DFFHQNx1`` give ``QN = !D``. The swap follows the Verilog model; an equivalence check that
-reads the Liberty function will see every flop inverted.
+because repair buffers the placed design where it needs them. ``SDFHx1`` stores
+``SE ? SI : D`` and drives its inverse on QN, in its Liberty (``next_state`` of ``IQN``) as in
+its Verilog model, so the swap keeps every flop's polarity; the sign-off's equivalence check
+of the final against the synthesized netlist passes (run route-1).
 
 Floorplan
 ---------
