@@ -69,3 +69,31 @@ Power
 
 The block's static IR-drop budget is 3% of the supply per rail, measured with 3 mW per SRAM at
 full activity. The chip's own grid drop adds to it.
+
+The block's supplies are its M8 and M9 straps, and its pins are the 11 M9 straps of each net.
+On those pins alone the first routed layout drops 6.85% on VDD and 5.66% on VSS at the far
+queue's SRAMs (run route-1), so the block does not yet meet its own share.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final database into ``build/batfish_pme/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Note
+   * - ``batfish_pme.lef``
+     - abstract with the notch left open, so the management core's corner and the ``ctl_*``
+       pins on its edges stay free
+   * - ``batfish_pme.v``, ``batfish_pme.pg.v``
+     - netlist, and the same with every cell and supply pin for LVS
+   * - ``batfish_pme.spef``
+     - extracted with the kit's rules
+   * - ``batfish_pme_SS.lib``, ``batfish_pme_FF.lib``
+     - timing models, each written in a session of its own corner, from the functional SDC
+       without driving cells; the SDC's derates, port delays and loads are not in them, so the
+       chip applies its own
+   * - ``batfish_pme_func_*.sdc``, ``batfish_pme_shift_*.sdc``
+     - constraints per mode and corner, as the tool wrote them with the tree built
