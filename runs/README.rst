@@ -90,6 +90,16 @@ SRAMs (7,022 um2).
      - not run
      - not run
      - 18,014
+   * - ci-4712d81
+     - 0857089, clean clone, CI's own run (5 of 5 steps passed, about 18 minutes)
+     - global placement, stitched chains
+     - 101,949 (23,896 flops)
+     - +13.4 / +458.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 16,003
    * - route-1
      - 0857089, flow at 1c436b1
      - GDS, whole sign-off run
