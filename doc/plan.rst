@@ -261,6 +261,12 @@ mesh. The SRAMs have all signal pins on one edge on M4, so they are never rotate
 degrees; each queue is a block of facing pairs (R0 beside MY) around shared pin channels. The
 52% starting utilization is measured on the L-shaped core.
 
+The planned size was first put at 50,000 cells, before the RTL existed. The first synthesis of
+the full design gave 100,506 cells at ``COPY_OUTSTANDING`` 16: 23,896 flops, every one a scan
+flop, and about 68,500 logic cells, because the 512-bit write data and the 64-bit queue slices
+are registered and selected bit by bit in ASAP7's small cells. The size target was corrected
+to about 100,000 cells on that count, and the outline was frozen from it.
+
 The flow, the outline derived from the first synthesis and the per-stage margins are in the
 flow document (Batfish-PME flow).
 
@@ -288,6 +294,9 @@ Budgets
      - one line a cycle while the tier round trip (AR handshake to R handshake) is at most
        ``COPY_OUTSTANDING`` cycles; the table holds ``COPY_OUTSTANDING`` plus the copier's
        own register stages
+   * - Size
+     - about 100,000 cells at ``COPY_OUTSTANDING`` 16, and a die of at most 59,100 um2 (the
+       243.0 um square bounding box of the L)
    * - SLVT
      - at most 32% of cells
    * - Static IR drop

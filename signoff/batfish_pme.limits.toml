@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 50,000 cells
+# planned size at COPY_OUTSTANDING 16, corrected to the first synthesis of the full design
+# (about 100,000 cells; the first estimate was 50,000)
 cells = 100000
 
 # reg_clk is divided from clk at the clock controller, rising edges aligned
@@ -76,3 +77,9 @@ min = 1000
 [[goal]]
 figure = "bench_write_latency_cycles"
 max = 12
+
+# outline at RTL freeze: the L-shaped core at 52% starting utilization of the frozen
+# netlist (core side 238.68 um, die side 243.0 um, bounding box counted)
+[[goal]]
+figure = "die_area_um2"
+max = 59100
