@@ -121,6 +121,16 @@ exist yet is marked open.
      - A rectangle with the notch blocked reads the wrong utilization.
      - The 52% is measured on the L-shaped core in every case.
      - floorplan check in CI
+   * - DR-15
+     - minor
+     - The copy read tracker had 64 entries for a copier table of ``COPY_OUTSTANDING`` plus
+       seven, so 41 entries could never be set, and synthesis named 32 of their flops after
+       the mask net, where the RTL equivalence check cannot pair them.
+     - The tracker has one entry for each copier table entry, sized from the same sum as the
+       table of DR-10.
+     - sign-off rtl and equiv checks on the synthesized netlist: 23,811 of 23,811 registers
+       and 3,070 SRAM inputs proved, none without a partner; bench, coverage and mutants
+       unchanged
    * - SR-1
      - serious
      - Switching a page took a refill and a migration end as two commands with host traffic

@@ -473,7 +473,11 @@ module batfish_pme #(
   );
 
   // Copier reads outstanding, for the host write hold
-  copy_read_tracker u_copy_reads (
+  // The tracker has an entry for each entry of the copier's line table, which holds
+  // COPY_OUTSTANDING lines plus one for each of the copier's seven stages.
+  copy_read_tracker #(
+    .ENTRIES (COPY_OUTSTANDING + 7)
+  ) u_copy_reads (
     .clk               (clk),
     .rst_n             (rst_n),
     .near_issue        (copy_near_read_valid & copy_near_read_ready),

@@ -76,6 +76,7 @@ module copier #(
   // tier round trip of COPY_OUTSTANDING cycles that is COPY_OUTSTANDING plus seven cycles:
   // pick, written-bit read, decide, issue register, AR output register (in tier_port), R skid
   // (in tier_port) and enqueue register. The entry is free again in the cycle after it leaves.
+  // The copy read tracker at the top is sized from the same sum, so a change here goes there too.
   localparam int COPIER_STAGES = 7;
   localparam int ENTRIES = COPY_OUTSTANDING + COPIER_STAGES;
   localparam int TRACKERS = 4;

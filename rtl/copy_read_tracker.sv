@@ -4,7 +4,9 @@
 // with a tier port to the return, indexed by the copier's table entry, and keep the tier and the
 // low 14 bits of the tier line address of each. A write loading into stage 4 takes a mask of the entries
 // that may read its source line, and is held while any of them is outstanding.
-module copy_read_tracker (
+module copy_read_tracker #(
+  parameter int ENTRIES = 64
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -30,22 +32,23 @@ module copy_read_tracker (
   // Line key: tier, eight frame bits and the line. Frames that share the key only hold a write a
   // little longer.
   localparam int KEY_BITS = 15;
+  localparam logic [ENTRIES-1:0] FIRST = 1;
 
-  logic [63:0]         outstanding_q;
-  logic [KEY_BITS-1:0] key_q [64];
-  logic [63:0]         mask_q;
+  logic [ENTRIES-1:0]  outstanding_q;
+  logic [KEY_BITS-1:0] key_q [ENTRIES];
+  logic [ENTRIES-1:0]  mask_q;
 
-  logic [63:0]         issue_onehot;
-  logic [63:0]         return_onehot;
+  logic [ENTRIES-1:0]  issue_onehot;
+  logic [ENTRIES-1:0]  return_onehot;
   logic [KEY_BITS-1:0] issue_key;
   logic [KEY_BITS-1:0] hazard_key;
-  logic [63:0]         mask_d;
+  logic [ENTRIES-1:0]  mask_d;
 
   assign issue_key = {far_issue, issue_address};
   assign hazard_key = {hazard_tier, hazard_address};
-  assign issue_onehot = (near_issue | far_issue) ? (64'd1 << issue_entry) : 64'd0;
-  assign return_onehot = (near_return ? (64'd1 << near_return_entry) : 64'd0)
-                       | (far_return ? (64'd1 << far_return_entry) : 64'd0);
+  assign issue_onehot = (near_issue | far_issue) ? (FIRST << issue_entry) : '0;
+  assign return_onehot = (near_return ? (FIRST << near_return_entry) : '0)
+                       | (far_return ? (FIRST << far_return_entry) : '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -56,7 +59,7 @@ module copy_read_tracker (
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 64; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       if (issue_onehot[e]) begin
         key_q[e] <= issue_key;
       end
@@ -65,7 +68,7 @@ module copy_read_tracker (
 
   // Mask at stage-4 load, with the read handed over in the same cycle
   always_comb begin
-    for (int e = 0; e < 64; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       mask_d[e] = (outstanding_q[e] & (key_q[e] == hazard_key)) | (issue_onehot[e] & (issue_key == hazard_key));
     end
   end

@@ -21,9 +21,25 @@ foreach cell $kit_dont_use { lappend dont_use_args -dont_use $cell }
 read_slang --top $design -j $::env(THREADS) --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# arrays to flops, one word per element
+# The equivalence checks pair flops with RTL registers by name. Arrays are mapped before
+# synth, whose memory_share widens the words of some arrays and would name their flops
+# bucket_index_q[1][90]. Flops carry keep through synth so that opt_merge cannot fold equal
+# registers (miss_hold_q into miss_valid_q), and state machines keep their encoding.
+yosys proc
+flatten
+memory_collect
+memory_map
+setattr -set keep 1 {t:$dff} {t:$adff} {t:$aldff} {t:$dffsr}
+
 # generic synthesis
-synth -top $design -flatten -noabc
-opt -purge
+synth -top $design -flatten -noabc -nofsm
+
+# constant and unread flops, with no pass that merges cells
+setattr -unset keep {t:$_*FF*}
+opt_dff
+opt_expr
+opt_clean -purge
 renames -wire
 
 # flops, then logic for delay at the SS corner
