@@ -164,6 +164,17 @@ picture: $(BUILD)/10_dplace.odb $(BUILD)/15_final.gds
 ci:
 	bash scripts/run_ci.sh $(THREADS)
 
+# Copy rate at COPY_OUTSTANDING 16 and 48, at a round trip of the table depth and beyond it
+.PHONY: copy-rate copy-rate-fails
+copy-rate:
+	bash scripts/copy_rate.sh
+
+# The gate must reject a round trip one cycle longer than the table covers; exit 2
+# (the check could not run) does not count
+copy-rate-fails:
+	status=0; COPY_RATE_GATE_OFFSET=1 COPY_RATE_DEPTHS=16 COPY_RATE_BEYOND= bash scripts/copy_rate.sh || status=$$?; \
+	    test $$status -eq 1
+
 # Scan shift through every chain of a netlist, in Icarus
 SCAN_NETLIST ?= $(BUILD)/15_final.v
 .PHONY: scan-shift scan-shift-fails

@@ -89,8 +89,9 @@ exist yet is marked open.
        ``COPY_OUTSTANDING`` entries copies less than one line a cycle.
      - The round trip is defined at the tier port; the table holds ``COPY_OUTSTANDING`` plus
        the copier's own stages.
-     - bench ``test=workload`` (``FIGURE copy_lines_per_kcycle``); runs at 16 and 48 are
-       open, because the bench may not override the parameter
+     - bench ``test=workload`` (``FIGURE copy_lines_per_kcycle``); run copy-rate: 1000 lines
+       per 1000 cycles at a round trip of ``COPY_OUTSTANDING`` at 16 and 48, falling from the
+       first cycle beyond it
    * - DR-11
      - serious
      - Nine queue SRAMs in a row or a column do not fit the edges, and rotating them puts the

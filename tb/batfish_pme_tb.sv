@@ -790,7 +790,7 @@ module batfish_pme_tb;
 
   // firmware: registers
 
-  localparam int COPY_OUTSTANDING = 16;
+  parameter int COPY_OUTSTANDING = 16;
   localparam int COPY_QUEUE_PAGES = 16;
 
   bit [31:0] shadow_index = 0;
@@ -1721,8 +1721,10 @@ module batfish_pme_tb;
   task automatic test_workload();
     bit refused;
     longint mixed_start;
+    int round_trip = COPY_OUTSTANDING;
 
-    tiers_ready(COPY_OUTSTANDING);
+    void'($value$plusargs("copy_round_trip=%d", round_trip));
+    tiers_ready(round_trip);
     bring_up();
     reg_expect(REG_ID, ID_VALUE);
 
