@@ -20,7 +20,9 @@ FLOORPLAN_FILE := flow/$(BLOCK)/floorplan.tcl
 CLOCK_FILE := flow/$(BLOCK)/clock.tcl
 ECO_FILE := flow/$(BLOCK)/eco.tcl
 CONSTRAINTS := $(wildcard constraints/$(BLOCK)_*.sdc)
-FLOW_INPUTS := flow/lib/flow.tcl $(KIT) $(CONSTRAINTS)
+LAYER_RC_FILE := flow/$(BLOCK)/layer_rc.tcl
+PLACEMENT_FILE := flow/$(BLOCK)/placement.tcl
+FLOW_INPUTS := flow/lib/flow.tcl $(KIT) $(CONSTRAINTS) $(LAYER_RC_FILE)
 
 export FLOW_HOME BLOCK THREADS
 export BUILD_DIR := $(BUILD)
@@ -28,7 +30,7 @@ export KIT_SETUP := $(KIT)
 export RTL_FILES
 
 # Stage targets
-.PHONY: all kit synth scan floorplan place cts route final ci-flow floorplan-check floorplan-check-fails clean
+.PHONY: all kit synth scan floorplan place cts route eco final ci-flow floorplan-check floorplan-check-fails clean
 all: final
 
 kit: $(KIT)
@@ -38,7 +40,8 @@ floorplan: $(BUILD)/7_pdn.odb
 place: $(BUILD)/10_dplace.odb
 cts: $(BUILD)/12_repair.odb
 route: $(BUILD)/14_droute.odb
-final: $(BUILD)/15_final.odb
+eco: $(BUILD)/15_eco.odb
+final: $(BUILD)/16_final.odb
 
 # CI: through global placement, then the floorplan and scan check on that database
 ci-flow: $(BUILD)/8_gplace.odb
@@ -103,14 +106,15 @@ $(eval $(call stage_rule,4_io,$(BUILD)/3_floorplan.odb,$(FLOORPLAN_SETTINGS),$(F
 $(eval $(call stage_rule,5_macro,$(BUILD)/4_io.odb,$(FLOORPLAN_SETTINGS),$(FLOORPLAN_FILE)))
 $(eval $(call stage_rule,6_tap,$(BUILD)/5_macro.odb,$(FLOORPLAN_SETTINGS)))
 $(eval $(call stage_rule,7_pdn,$(BUILD)/6_tap.odb,$(FLOORPLAN_SETTINGS),$(FLOORPLAN_FILE)))
-$(eval $(call stage_rule,8_gplace,$(BUILD)/7_pdn.odb,$(PLACE_SETTINGS)))
+$(eval $(call stage_rule,8_gplace,$(BUILD)/7_pdn.odb,$(PLACE_SETTINGS),$(PLACEMENT_FILE)))
 $(eval $(call stage_rule,9_repair,$(BUILD)/8_gplace.odb,$(REPAIR_SETTINGS)))
 $(eval $(call stage_rule,10_dplace,$(BUILD)/9_repair.odb,$(REPAIR_SETTINGS)))
 $(eval $(call stage_rule,11_cts,$(BUILD)/10_dplace.odb,$(CTS_SETTINGS),flow/lib/route.tcl $(CLOCK_FILE)))
 $(eval $(call stage_rule,12_repair,$(BUILD)/11_cts.odb,$(CTS_SETTINGS),flow/lib/route.tcl))
 $(eval $(call stage_rule,13_groute,$(BUILD)/12_repair.odb,$(ROUTE_SETTINGS),flow/lib/route.tcl))
 $(eval $(call stage_rule,14_droute,$(BUILD)/13_groute.odb,$(ROUTE_SETTINGS),flow/lib/route.tcl))
-$(eval $(call stage_rule,15_final,$(BUILD)/14_droute.odb,$(ROUTE_SETTINGS),flow/lib/route.tcl))
+$(eval $(call stage_rule,15_eco,$(BUILD)/14_droute.odb,$(ROUTE_SETTINGS),flow/lib/route.tcl $(ECO_FILE)))
+$(eval $(call stage_rule,16_final,$(BUILD)/15_eco.odb,$(ROUTE_SETTINGS),flow/lib/route.tcl))
 
 # Floorplan and scan check
 CHECK_DB ?= $(BUILD)/10_dplace.odb
@@ -155,10 +159,13 @@ four-state-fails:
 	! FOUR_STATE_PATCH=tests/four_state/broken_reset.patch bash scripts/four_state_check.sh
 
 # Layout pictures, committed as doc/layout_placed.png and doc/layout_routed.png
-picture: $(BUILD)/10_dplace.odb $(BUILD)/15_final.gds
-	PICTURE_DB=$(BUILD)/10_dplace.odb PICTURE_DEF=$(BUILD)/10_dplace.def $(OPENROAD) -no_init -exit scripts/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/10_dplace.def doc/layout_placed.png
-	$(PYTHON_EXE) scripts/layout_routed_picture.py $(BUILD)/15_final.gds doc/layout_routed.png
+PICTURE_DIR := build/picture
+picture: $(BUILD)/10_dplace.odb $(BUILD)/16_final.odb
+	mkdir -p $(PICTURE_DIR)
+	PICTURE_DB=$(BUILD)/10_dplace.odb PICTURE_DUMP=$(PICTURE_DIR)/10_dplace.txt $(OPENROAD) -no_init -exit -threads 1 scripts/layout_dump.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DIR)/10_dplace.txt doc/layout_placed.png
+	PICTURE_DB=$(BUILD)/16_final.odb PICTURE_DUMP=$(PICTURE_DIR)/16_final.txt $(OPENROAD) -no_init -exit -threads 1 scripts/layout_dump.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DIR)/16_final.txt doc/layout_routed.png
 
 # Everything CI runs, each step reported
 ci:
@@ -176,7 +183,7 @@ copy-rate-fails:
 	    test $$status -eq 1
 
 # Scan shift through every chain of a netlist, in Icarus
-SCAN_NETLIST ?= $(BUILD)/15_final.v
+SCAN_NETLIST ?= $(BUILD)/16_final.v
 .PHONY: scan-shift scan-shift-fails
 
 scan-shift:
@@ -188,7 +195,7 @@ scan-shift-fails:
 	SCAN_SHIFT_CASE=tests/cases/scan_cut_chain.awk bash scripts/scan_shift_check.sh $(SCAN_NETLIST)
 
 # The project's own layout checks, each failing when it can't run
-FINAL_DB := $(BUILD)/15_final.odb
+FINAL_DB := $(BUILD)/16_final.odb
 LAYOUT_DB ?= $(FINAL_DB)
 .PHONY: port-registers port-registers-fails clock-trees clock-trees-fails stage-margins stage-margins-fails layer-rc rc-correlation rc-correlation-fails
 
@@ -199,7 +206,7 @@ port-registers-fails:
 	! CHECK_DB=$(LAYOUT_DB) CHECK_CASE=tests/cases/port_limit_1um.tcl $(OPENROAD) -no_init -exit scripts/port_registers.tcl
 
 # limits at SS, figures at FF
-LAYOUT_SPEF ?= $(BUILD)/15_final.spef
+LAYOUT_SPEF ?= $(BUILD)/16_final.spef
 clock-trees:
 	CHECK_DB=$(LAYOUT_DB) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_CORNER=SS $(OPENROAD) -no_init -exit scripts/clock_trees.tcl
 	CHECK_DB=$(LAYOUT_DB) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_CORNER=FF $(OPENROAD) -no_init -exit scripts/clock_trees.tcl
@@ -215,20 +222,21 @@ stage-margins-fails:
 	! MARGIN_CASE=tests/cases/slower_cells.tcl bash scripts/stage_margins.sh
 
 # per-layer RC fitted to the routed database, written for the flow to read
+FINAL_SPEF := $(BUILD)/16_final.spef
 layer-rc:
-	RC_DB=$(FINAL_DB) RC_OUT=flow/$(BLOCK)/layer_rc.tcl $(OPENROAD) -no_init -exit -threads 4 scripts/fit_layer_rc.tcl
+	RC_DB=$(FINAL_DB) RC_SPEF=$(FINAL_SPEF) RC_OUT=flow/$(BLOCK)/layer_rc.tcl $(OPENROAD) -no_init -exit -threads 2 scripts/fit_layer_rc.tcl
 
 rc-correlation:
-	RC_DB=$(FINAL_DB) $(OPENROAD) -no_init -exit -threads 4 scripts/rc_correlation.tcl
+	RC_DB=$(FINAL_DB) RC_SPEF=$(FINAL_SPEF) $(OPENROAD) -no_init -exit -threads 2 scripts/rc_correlation.tcl
 
 rc-correlation-fails:
-	! RC_DB=$(FINAL_DB) RC_LAYER_RC=tests/cases/layer_rc_wrong.tcl RC_REPORT=$(BUILD)/rc_correlation_wrong.rpt \
-	    $(OPENROAD) -no_init -exit -threads 4 scripts/rc_correlation.tcl
+	! RC_DB=$(FINAL_DB) RC_SPEF=$(FINAL_SPEF) RC_LAYER_RC=tests/cases/layer_rc_wrong.tcl RC_REPORT=$(BUILD)/rc_correlation_wrong.rpt \
+	    $(OPENROAD) -no_init -exit -threads 2 scripts/rc_correlation.tcl
 
 # Hand-off: GDS and views of the final database
-FINAL_GDS := $(BUILD)/15_final.gds
+FINAL_GDS := $(BUILD)/16_final.gds
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_CORNERS ?= SS FF
+HANDOFF_CORNERS ?= SS TT FF
 HANDOFF_THREADS ?= 4
 HANDOFF_INPUTS := $(FINAL_DB) $(KIT) $(SETUP) $(CONSTRAINTS) flow/lib/flow.tcl flow/lib/route.tcl scripts/write_views.tcl
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(BLOCK),.lef .v .pg.v .spef \

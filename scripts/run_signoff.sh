@@ -3,7 +3,7 @@
 set -uo pipefail
 threads=${1:-8}
 build=build/batfish_pme
-final=$build/15_final
+final=$build/16_final
 passed=0
 failed=0
 failures=()
@@ -27,7 +27,7 @@ step flow make final gds handoff THREADS="$threads"
 [ -f "$final.odb" ] && [ -f "$final.gds" ] || { echo "signoff: no final database or GDS, so nothing else can run"; exit 1; }
 
 # the command, every check group, both modes
-step signoff signoff run signoff/batfish_pme.toml -j "$threads" --out build/signoff/full
+step signoff signoff run signoff/batfish_pme.toml -j "$threads" --record --out build/signoff/full
 
 # what the command doesn't measure
 step floorplan make floorplan-check CHECK_DB="$final.odb" THREADS=4

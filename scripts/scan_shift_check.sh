@@ -9,7 +9,7 @@ fail() {
   exit 1
 }
 
-netlist=${1:-build/batfish_pme/15_final.v}
+netlist=${1:-build/batfish_pme/16_final.v}
 case_file=${SCAN_SHIFT_CASE:-}
 time_limit=${SCAN_SHIFT_TIMEOUT:-1800}
 

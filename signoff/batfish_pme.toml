@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/batfish_pme/1_synth.v"
-odb = "build/batfish_pme/15_final.odb"
-gds = "build/batfish_pme/15_final.gds"
+odb = "build/batfish_pme/16_final.odb"
+gds = "build/batfish_pme/16_final.gds"
 
 [[mode]]
 name = "func"

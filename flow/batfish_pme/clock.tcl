@@ -204,33 +204,17 @@ proc block_delay_gate {gate count} {
     }
 }
 
-# The tree builder balances the gated subtrees only roughly: after it, the
-# flops behind some clock gates came out up to 50 ps ahead of the ungated
-# flops, which asked for thousands of hold buffers. Each gate whose flops are
-# early on average gets delay buffers after it, in two rounds.
+# The gated subtrees come out only roughly level with the ungated flops, and
+# a gap of 50 ps asked for thousands of hold buffers. Each gate whose flops
+# are early on average gets delay buffers after it, in two rounds.
 proc block_balance_gates {} {
     set ::gate_delay_count 0
     set per_buffer 22.0
     for {set round 1} {$round <= 2} {incr round} {
-        estimate_parasitics -placement
-        set sums {}
-        set ungated {}
-        dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-            set inst [sta::sta_to_db_inst [$pin instance]]
-            set term [$inst findITerm CLK]
-            if {$term eq "NULL"} continue
-            set latency [expr {1e12 * [dict get $corners SS]}]
-            set gate [block_gate_of [$term getNet]]
-            if {$gate eq ""} {
-                lappend ungated $latency
-            } else {
-                dict lappend sums [$gate getName] $latency
-            }
-        }
-        set target [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
+        lassign [block_flop_latencies] target gated
         set added 0
         set gates 0
-        dict for {name values} $sums {
+        dict for {name values} $gated {
             set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
             set count [expr {int(($target - $mean) / $per_buffer + 0.5)}]
             if {$count <= 0} continue
@@ -239,17 +223,77 @@ proc block_balance_gates {} {
             incr gates
         }
         puts [format "FLOW clock: round %d, ungated flops at %.1f ps, %d delay buffers behind %d of %d clock gates" \
-            $round $target $added $gates [dict size $sums]]
+            $round $target $added $gates [dict size $gated]]
     }
 }
 
+proc block_tree_options {} {
+    list -root_buf $::clock_root_buffer -buf_list $::clock_buffers \
+        -sink_clustering_enable -sink_clustering_size $::clock_cluster_size \
+        -sink_clustering_max_diameter $::clock_cluster_diameter -apply_ndr none -dont_use_dummy_load
+}
+
+# Mean latency at SS of the ungated flops, and of the flops behind each gate
+proc block_flop_latencies {} {
+    estimate_parasitics -placement
+    set gated {}
+    set ungated {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set term [$inst findITerm CLK]
+        if {$term eq "NULL"} continue
+        set latency [expr {1e12 * [dict get $corners SS]}]
+        set gate [block_gate_of [$term getNet]]
+        if {$gate eq ""} {
+            lappend ungated $latency
+        } else {
+            dict lappend gated [$gate getName] $latency
+        }
+    }
+    return [list [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}] $gated]
+}
+
+# The tree builder puts the clock gates on a tree of their own and delays the
+# register tree at its root to match. With the gates' subtrees kept small it
+# overshot: a chain of ten buffers put the flops 180 ps after the gated ones,
+# which also took that much from every enable path (the copier stall among
+# them). The chain is cut back until the ungated flops' mean latency is level
+# with the gated flops' mean.
+proc block_trim_root_delay {} {
+    set block [ord::get_db_block]
+    set per_buffer 20.0
+    lassign [block_flop_latencies] ungated gated
+    set values [concat {*}[dict values $gated]]
+    set gated_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set count [expr {int(($ungated - $gated_mean) / $per_buffer + 0.5)}]
+
+    set bypassed 0
+    set net [[$block findBTerm clk] getNet]
+    while {$bypassed < $count} {
+        set buffer ""
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal] && [string match delaybuf_* [[$term getInst] getName]]} { set buffer [$term getInst] }
+        }
+        if {$buffer eq ""} break
+        set output [[$buffer findITerm Y] getNet]
+        foreach term [$output getITerms] {
+            if {[$term isInputSignal]} {
+                $term disconnect
+                odb::dbITerm_connect $term $net
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        incr bypassed
+    }
+    puts [format "FLOW clock: ungated flops at %.1f ps, gated at %.1f ps, %d root delay buffers bypassed" \
+        $ungated $gated_mean $bypassed]
+}
+
 proc block_clock_trees {} {
-    if {$::clock_wire_layer ne ""} { set_wire_rc -clock -layer $::clock_wire_layer }
     set detached [block_detach_sram_clocks]
-
-    clock_tree_synthesis -root_buf $::clock_root_buffer -buf_list $::clock_buffers \
-        -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
-
+    clock_tree_synthesis {*}[block_tree_options] -repair_clock_nets
+    block_trim_root_delay
     block_hang_sram_clocks $detached
     set ::clock_tree_built 1
     block_balance_gates

@@ -39,13 +39,20 @@ set min_clock_layer M4
 set place_density 0.62
 set timing_driven_place 1
 set routability_driven_place 0
+set port_register_pull 55.0
+set port_register_band 45.0
+set gate_cluster_span 30.0
+set gate_cluster_flops 30
 
 # repair
 set setup_margin 20
+set slew_margin 20
+set cap_margin 20
 set max_utilization 75
 
 # clock tree
-set clock_wire_layer M5
+set clock_cluster_size 30
+set clock_cluster_diameter 30
 set hold_margin 5
 
 # routing

@@ -48,7 +48,9 @@ proc flow_constraints {} {
         set_input_delay 0 -clock clk [get_ports $port]
     }
 
+    # the kit's RC, then the fit to our own routed database where one exists
     source $::kit_layer_rc
+    if {[file exists $::block_dir/layer_rc.tcl]} { source $::block_dir/layer_rc.tcl }
     set_dont_use $::kit_dont_use
 }
 

@@ -12,9 +12,6 @@ proc flow_constraints {} {
     foreach port $::flow_free_inputs {
         set_false_path -from [get_ports $port]
     }
-
-    # clock nets may be estimated on one layer's RC instead of the kit's mix
-    if {$::clock_wire_layer ne ""} { set_wire_rc -clock -layer $::clock_wire_layer }
 }
 
 set kit_rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -55,6 +52,7 @@ proc flow_write_endpoint_slacks {stage} {
 }
 
 proc flow_repair_timing {} {
+    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin -max_utilization $::max_utilization
     repair_timing -setup -setup_margin $::setup_margin -max_utilization $::max_utilization
     repair_timing -hold -hold_margin $::hold_margin -max_utilization $::max_utilization -max_buffer_percent 30
 }
@@ -84,11 +82,9 @@ proc flow_reorder_scan {chain_count} {
                 if {[$term isOutputSignal]} { set driver [$term getInst] }
             }
             if {$driver eq $in_buffer} break
+            # a buffer that also drives functional loads stays where it is
             if {$driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
-                if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
-                    flow_fail "the buffer [$driver getName] on chain $index drives more than the chain"
-                }
-                lappend stale $driver
+                if {[llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} { lappend stale $driver }
                 set net [[$driver findITerm A] getNet]
                 continue
             }
@@ -128,4 +124,52 @@ proc flow_reorder_scan {chain_count} {
     }
     close $report
     puts "FLOW scan: $chain_count chains regrouped by clock leaf"
+}
+
+# Hold buffers by the endpoint that they delay: scan inputs, SRAM inputs,
+# registers straight behind an input port, and the rest of the core
+proc flow_report_hold_buffers {stage} {
+    set counts [dict create shift 0 sram 0 port 0 core 0 unknown 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match hold* [$inst getName]]} continue
+        set class unknown
+        set net [[$inst findITerm Y] getNet]
+        for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+            set next "NULL"
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} continue
+                set load [$term getInst]
+                set master [$load getMaster]
+                if {[string match hold* [$load getName]]} { set next [[$load findITerm Y] getNet]; continue }
+                if {[$master isBlock]} { set class sram; break }
+                if {[[$term getMTerm] getName] eq "SI"} { set class shift; break }
+                if {[$master isSequential]} {
+                    set class [expr {[flow_input_port_behind [[$load findITerm D] getNet]] ? "port" : "core"}]
+                    break
+                }
+                set class core
+            }
+            if {$class ne "unknown" || $next eq "NULL"} break
+            set net $next
+        }
+        dict incr counts $class
+    }
+    set total [tcl::mathop::+ {*}[dict values $counts]]
+    puts "FLOW $stage hold buffers $total: [join [lmap {class count} $counts { expr {"$class $count"} }] {, }]"
+}
+
+# Whether a net comes from an input port through buffers and hold buffers alone
+proc flow_input_port_behind {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach term [$net getBTerms] {
+            if {[$term getIoType] eq "INPUT"} { return 1 }
+        }
+        set driver "NULL"
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
 }

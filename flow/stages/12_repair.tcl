@@ -15,6 +15,7 @@ estimate_parasitics -placement
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/12_repair.electrical.rpt
 flow_report_cells
+flow_report_hold_buffers 12_repair
 flow_report_corners 12_repair
 flow_write_endpoint_slacks 12_repair
 write_verilog $build_dir/12_repair.v

@@ -1,6 +1,7 @@
 # Timing-driven global placement at SS
 
 source [file dirname [info script]]/../lib/flow.tcl
+source $block_dir/placement.tcl
 
 flow_open 7_pdn
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
@@ -13,6 +14,8 @@ set arguments [list -density $place_density -pad_left 1 -pad_right 1]
 if {$timing_driven_place} { lappend arguments -timing_driven }
 if {$routability_driven_place} { lappend arguments -routability_driven }
 global_placement {*}$arguments
+block_pull_port_registers
+block_split_clock_gates
 
 # chains follow the placement, so they are stitched once cells have a place
 flow_stitch_scan $scan_chains

@@ -8,7 +8,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 repair_tie_fanout -separation 5 [join $kit_tie_low /]
 repair_tie_fanout -separation 5 [join $kit_tie_high /]
 estimate_parasitics -placement
-repair_design -max_utilization $max_utilization
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 estimate_parasitics -placement

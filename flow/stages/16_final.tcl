@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/../lib/route.tcl
 
-flow_open_late 14_droute
+flow_open_late 15_eco
 
 # every threshold voltage in a row needs fillers of its own implant
 set fillers {}
@@ -19,17 +19,17 @@ flow_check_macros
 
 # Extraction rewrites the wires and drops the router's patches, so the
 # database, DEF and netlist are written first.
-write_verilog $build_dir/15_final.v
-write_def $build_dir/15_final.def
-flow_save 15_final
+write_verilog $build_dir/16_final.v
+write_def $build_dir/16_final.def
+flow_save 16_final
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef $build_dir/15_final.spef
+write_spef $build_dir/16_final.spef
 foreach corner $flow_corners {
-    read_spef -corner $corner $build_dir/15_final.spef
+    read_spef -corner $corner $build_dir/16_final.spef
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/15_final.electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/16_final.electrical.rpt
 flow_report_cells
-flow_report_corners 15_final
-flow_write_endpoint_slacks 15_final
+flow_report_corners 16_final
+flow_write_endpoint_slacks 16_final

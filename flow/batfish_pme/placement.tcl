@@ -1,0 +1,243 @@
+# Batfish-PME placement steps after global placement
+#
+# Both steps move cells that global placement put somewhere else, so they run
+# before the chains are stitched, and detailed placement legalizes them later.
+
+set port_interfaces {host near far ctl}
+
+proc block_single_stage {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} { return 0 }
+    set inputs 0
+    set outputs 0
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} { incr inputs }
+        if {[$term isOutputSignal]} { incr outputs }
+    }
+    return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc block_is_flop {inst} {
+    string match SDF* [[$inst getMaster] getName]
+}
+
+proc block_output_net {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} { return [$term getNet] }
+    }
+    return "NULL"
+}
+
+# Flops that a net reaches through buffers and inverters alone
+proc block_flops_behind {net} {
+    set flops {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[block_is_flop $inst]} {
+            if {[[$term getMTerm] getName] eq "D"} { lappend flops $inst }
+        } elseif {[block_single_stage $inst]} {
+            set next [block_output_net $inst]
+            if {$next ne "NULL"} { lappend flops {*}[block_flops_behind $next] }
+        }
+    }
+    return $flops
+}
+
+# The flop that drives a net through buffers and inverters, if any
+proc block_flop_ahead {net} {
+    while {$net ne "NULL"} {
+        set driver "NULL"
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq "NULL"} { return "" }
+        if {[block_is_flop $driver]} { return $driver }
+        if {![block_single_stage $driver]} { return "" }
+        foreach term [$driver getITerms] {
+            if {[$term isInputSignal]} { set net [$term getNet] }
+        }
+    }
+    return ""
+}
+
+# Global placement weighs a port register's one wire to its pin against its
+# many wires into the core, and left 510 of them more than 60 um inside. Every
+# port register farther than port_register_pull from its pin goes to a point
+# port_register_band inside the pin, straight in from its edge.
+proc block_pull_port_registers {} {
+    set block [ord::get_db_block]
+    set unit [expr {double([$block getDbUnitsPerMicron])}]
+    set core [$block getCoreArea]
+    set pull [expr {$::port_register_pull * $unit}]
+    set band [expr {$::port_register_band * $unit}]
+
+    set moved 0
+    set worst 0.0
+    foreach term [$block getBTerms] {
+        if {[lindex [split [$term getName] _] 0] ni $::port_interfaces} continue
+        set net [$term getNet]
+        if {$net eq "NULL"} continue
+        set pin [lindex [$term getBPins] 0]
+        set box [$pin getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+        # the core edge nearest the pin decides the way in
+        set gaps [list \
+            [expr {abs($pin_x - [$core xMin])}] west [expr {abs([$core xMax] - $pin_x)}] east \
+            [expr {abs($pin_y - [$core yMin])}] south [expr {abs([$core yMax] - $pin_y)}] north]
+        set side [lindex [lsort -real -stride 2 -index 0 $gaps] 1]
+
+        if {[$term getIoType] eq "INPUT"} {
+            set flops [block_flops_behind $net]
+        } else {
+            set flops [block_flop_ahead $net]
+        }
+        foreach flop $flops {
+            lassign [$flop getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance <= $pull} continue
+            set worst [expr {max($worst, $distance / $unit)}]
+            switch $side {
+                west  { set x [expr {$pin_x + $band}]; set y $pin_y }
+                east  { set x [expr {$pin_x - $band}]; set y $pin_y }
+                south { set x $pin_x; set y [expr {$pin_y + $band}] }
+                north { set x $pin_x; set y [expr {$pin_y - $band}] }
+            }
+            $flop setLocation [expr {int($x)}] [expr {int($y)}]
+            incr moved
+        }
+    }
+    puts [format "FLOW place: %d port registers pulled to %.0f um from their pins, farthest was %.1f um" \
+        $moved $::port_register_band $worst]
+}
+
+# Clock gates
+
+proc block_clock_sinks {gate} {
+    set sinks {}
+    foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$term isInputSignal]} { lappend sinks $term }
+    }
+    return $sinks
+}
+
+proc block_term_center {term} {
+    lassign [[$term getInst] getLocation] x y
+    list $x $y
+}
+
+# Split a list of clock pins into count groups by k-means on their places,
+# seeded at even steps along the wider side
+proc block_cluster {terms count} {
+    set points {}
+    foreach term $terms { lappend points [list $term {*}[block_term_center $term]] }
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+        ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+    set centers {}
+    for {set index 0} {$index < $count} {incr index} {
+        set point [lindex $sorted [expr {int(($index + 0.5) * [llength $sorted] / $count)}]]
+        lappend centers [lrange $point 1 2]
+    }
+
+    for {set round 0} {$round < 20} {incr round} {
+        set groups [lrepeat $count {}]
+        foreach point $points {
+            lassign $point term x y
+            set best 0
+            set best_distance ""
+            for {set index 0} {$index < $count} {incr index} {
+                lassign [lindex $centers $index] center_x center_y
+                set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+                if {$best_distance eq "" || $distance < $best_distance} { set best $index; set best_distance $distance }
+            }
+            lset groups $best [concat [lindex $groups $best] [list $point]]
+        }
+        set moved 0
+        for {set index 0} {$index < $count} {incr index} {
+            set group [lindex $groups $index]
+            if {![llength $group]} continue
+            set center [list [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}] \
+                [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / [llength $group]}]]
+            if {$center ne [lindex $centers $index]} { set moved 1 }
+            lset centers $index $center
+        }
+        if {!$moved} break
+    }
+    set result {}
+    foreach group $groups center $centers {
+        if {[llength $group]} { lappend result [list $center [lmap point $group { lindex $point 0 }]] }
+    }
+    return $result
+}
+
+proc block_span {terms} {
+    set xs {}
+    set ys {}
+    foreach term $terms {
+        lassign [block_term_center $term] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# A clock gate drives one 64-bit slice, whose flops global placement spreads
+# along the datapath: the widest slices spanned 150 um, and their leaf wires
+# broke the clock slew limit. Each gate is cloned until every copy drives one
+# compact group of at most gate_cluster_flops flops within gate_cluster_span,
+# which one clock buffer can drive as a leaf, and each copy moves to the middle
+# of its group. The clones share the gate's clock, enable and test inputs, so
+# they gate exactly as the original does.
+proc block_split_clock_gates {} {
+    set block [ord::get_db_block]
+    set unit [expr {double([$block getDbUnitsPerMicron])}]
+    set limit [expr {$::gate_cluster_span * $unit}]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+    }
+
+    set clones 0
+    set split 0
+    foreach gate $gates {
+        set sinks [block_clock_sinks $gate]
+        if {![llength $sinks]} continue
+        set span [block_span $sinks]
+        set count [expr {max(int(ceil($span / $limit)), int(ceil([llength $sinks] / double($::gate_cluster_flops))))}]
+        set groups [block_cluster $sinks $count]
+        if {[llength $groups] > 1} { incr split }
+
+        set index 0
+        foreach group $groups {
+            lassign $group center terms
+            lassign $center x y
+            if {$index == 0} {
+                set copy $gate
+            } else {
+                set name [$gate getName]_split_$index
+                set copy [odb::dbInst_create $block [$gate getMaster] $name]
+                foreach pin {CLK ENA SE} {
+                    odb::dbITerm_connect [$copy findITerm $pin] [[$gate findITerm $pin] getNet]
+                }
+                set net [odb::dbNet_create $block ${name}_clk]
+                $net setSigType CLOCK
+                odb::dbITerm_connect [$copy findITerm GCLK] $net
+                foreach term $terms {
+                    $term disconnect
+                    odb::dbITerm_connect $term $net
+                }
+                incr clones
+            }
+            $copy setLocation [expr {int($x)}] [expr {int($y)}]
+            $copy setPlacementStatus PLACED
+            incr index
+        }
+    }
+    puts [format "FLOW place: %d clock gates at their flops, %d of them split into %d more copies" \
+        [llength $gates] $split $clones]
+}
