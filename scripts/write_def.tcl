@@ -1,3 +1,0 @@
-# Writes the DEF of a database, for the layout picture
-read_db $::env(PICTURE_DB)
-write_def $::env(PICTURE_DEF)
