@@ -1,9 +1,17 @@
 # Per-layer wire and via RC fitted to the extraction of a routed database
 #
-# [RC_DB=DATABASE] [RC_OUT=FILE] openroad -no_init -exit -threads 4 scripts/fit_layer_rc.tcl
+# [RC_DB=DATABASE] [RC_SPEF=SPEF] [RC_SDC=FILE] [RC_OUT=FILE] [RC_WIRE_FIT=length|delay]
+#     openroad -no_init -exit -threads 2 scripts/fit_layer_rc.tcl
+#
+# SPEF defaults to the database's own (16_final.spef beside 16_final.odb). The
+# wire RC of the estimate (set_wire_rc) is written from the routed length by
+# default, or from the wire delay with RC_WIRE_FIT=delay; both are printed.
 
-set database [expr {[info exists ::env(RC_DB)] ? $::env(RC_DB) : "build/batfish_pme/15_final.odb"}]
+set database [expr {[info exists ::env(RC_DB)] ? $::env(RC_DB) : "build/batfish_pme/16_final.odb"}]
+set spef [expr {[info exists ::env(RC_SPEF)] ? $::env(RC_SPEF) : "[file rootname $database].spef"}]
+set sdc [expr {[info exists ::env(RC_SDC)] ? $::env(RC_SDC) : "constraints/batfish_pme_func.sdc"}]
 set out_file [expr {[info exists ::env(RC_OUT)] ? $::env(RC_OUT) : "flow/batfish_pme/layer_rc.tcl"}]
+set wire_fit [expr {[info exists ::env(RC_WIRE_FIT)] ? $::env(RC_WIRE_FIT) : "length"}]
 set kit_setup [expr {[info exists ::env(KIT_SETUP)] ? $::env(KIT_SETUP) : "build/kit/asap7.tcl"}]
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set long_net 20.0
@@ -17,14 +25,15 @@ proc value_of {dictionary key} {
     return [expr {[dict exists $dictionary $key] ? [dict get $dictionary $key] : 0.0}]
 }
 
-foreach file [list $database $kit_setup $rules] {
+if {$wire_fit ni {length delay}} { fit_fail "RC_WIRE_FIT must be length or delay, not $wire_fit" }
+foreach file [list $database $spef $sdc $kit_setup $rules] {
     if {![file readable $file]} { fit_fail "$file is missing" }
 }
 
-# Liberty for its units, and the database
+# views and the database at SS
 source $kit_setup
 source $kit_suppressions
-foreach lib $kit_libs(SS) { read_liberty $lib }
+foreach lib [concat $kit_libs(SS) $kit_macro_libs] { read_liberty $lib }
 read_db $database
 set block [ord::get_db_block]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
@@ -145,14 +154,32 @@ source $kit_layer_rc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 
+# Clock nets that reach a register clock pin are leaves. The estimate gives
+# them the signal wire RC, as the global router routes them on the signal
+# layers, so only the other clock nets (the trunk) set the clock wire RC.
+set leaves [dict create]
+foreach net [get_nets -quiet *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "CLOCK"} continue
+    set pins [$net pin_iterator]
+    while {[$pins has_next]} {
+        if {[get_property [$pins next] is_register_clock]} { dict set leaves [$db_net getName] 1; break }
+    }
+    $pins finish
+}
+
 # extracted totals
 set signal_nets {}
 set clock_nets {}
+set leaf_nets {}
 set skipped [dict create]
 foreach {net routing length} $routed {
-    set record [dict create name [$net getName] routing $routing length $length \
+    set record [dict create name [$net getName] wire signal routing $routing length $length \
         resistance [$net getTotalResistance] capacitance [expr {[$net getTotalCapacitance] + [$net getTotalCouplingCap]}]]
-    if {[$net getSigType] eq "CLOCK"} {
+    if {[$net getSigType] eq "CLOCK" && [dict exists $leaves [$net getName]]} {
+        lappend leaf_nets $record
+    } elseif {[$net getSigType] eq "CLOCK"} {
+        dict set record wire clock
         lappend clock_nets $record
     } elseif {[$net getNonDefaultRule] ne "NULL"} {
         dict incr skipped "signal net with a non-default rule"
@@ -256,17 +283,19 @@ foreach quantity {resistance capacitance} unit_name {ohm fF} {
 # wire RC of the estimate
 # Signals take the fitted values weighted by the routed length and cuts of the
 # signal nets over 20 um, which the correlation judges. Shorter nets carry far
-# more cuts per um, and their driver hides the wire's resistance anyway. Clock
-# nets have wider spacing and fewer neighbours than the signal nets of the fit,
-# so the clock takes the totals extracted on its own nets.
+# more cuts per um, and their driver hides the wire's resistance anyway. Trunk
+# clock nets run on the clock layers with fewer neighbours than the signal nets
+# of the fit, so the clock takes the totals extracted on its own nets.
 set long_signal_nets {}
 foreach record $signal_nets {
     if {[dict get $record length] > $long_net} { lappend long_signal_nets $record }
 }
 if {[llength $long_signal_nets] < 20} { fit_fail "only [llength $long_signal_nets] signal nets over $long_net um" }
-if {![llength $clock_nets]} { fit_fail "no routed clock net" }
+if {![llength $clock_nets]} { fit_fail "no routed trunk clock net" }
 
-foreach class {signal clock} records [list $long_signal_nets $clock_nets] {
+foreach class {signal clock leaf} label {"signal nets" "trunk clock nets" "leaf clock nets"} \
+        records [list $long_signal_nets $clock_nets $leaf_nets] {
+    if {![llength $records]} continue
     set length 0.0
     foreach quantity {resistance capacitance} {
         set fitted($quantity) 0.0
@@ -279,21 +308,138 @@ foreach class {signal clock} records [list $long_signal_nets $clock_nets] {
             set extracted($quantity) [expr {$extracted($quantity) + [dict get $record $quantity]}]
         }
     }
-    puts [format "FIT: %s nets, %d over %.0f um: fitted %.4g ohm/um %.4g fF/um, extracted %.4g ohm/um %.4g fF/um" \
-        $class [llength $records] $length [expr {$fitted(resistance) / $length}] [expr {$fitted(capacitance) / $length}] \
+    puts [format "FIT: %s, %d over %.0f um: fitted %.4g ohm/um %.4g fF/um, extracted %.4g ohm/um %.4g fF/um" \
+        $label [llength $records] $length [expr {$fitted(resistance) / $length}] [expr {$fitted(capacitance) / $length}] \
         [expr {$extracted(resistance) / $length}] [expr {$extracted(capacitance) / $length}]]
     set source [expr {$class eq "signal" ? "fitted" : "extracted"}]
     set wire_rc($class) [list [expr {[set ${source}(resistance)] / $length}] [expr {[set ${source}(capacitance)] / $length}]]
 }
 
-# write the set-up in the Liberty's units (kohm and fF for ASAP7)
+# Liberty's units (kohm and fF for ASAP7)
 proc resistance_ui {ohms} { return [format %.5e [sta::resistance_sta_ui $ohms]] }
 proc capacitance_ui {femtofarads} { return [format %.5e [sta::capacitance_sta_ui [expr {$femtofarads * 1e-15}]]] }
+
+# Wire RC matched to the wire delay, per um of Steiner length
+# The estimate lays each net on its Steiner tree, while the router detours and
+# picks layers net by net. The capacitance takes the extracted total per um of
+# Steiner length (median over the long nets), and the resistance is scaled so
+# that the estimated wire delay at each long net's far sink matches the
+# extracted one in the median. The wire delay scales with the resistance as the
+# Elmore constant does, so one estimate at the fitted capacitance is enough.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+set long_records [dict create]
+foreach record [concat $long_signal_nets $clock_nets $leaf_nets] {
+    if {[dict get $record length] > $long_net} { dict set long_records [dict get $record name] $record }
+}
+set timing_nets [dict create]
+foreach net [get_nets -quiet *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net ne "NULL" && [dict exists $long_records [$db_net getName]]} { dict set timing_nets [$db_net getName] $net }
+}
+
+proc set_estimate_rc {rc} {
+    foreach class {signal clock} {
+        lassign [dict get $rc $class] resistance capacitance
+        set_wire_rc -$class -resistance [resistance_ui $resistance] -capacitance [capacitance_ui $capacitance]
+    }
+}
+
+# wire delay at every sink, the later of rise and fall
+proc sink_delays {} {
+    global timing_nets
+    sta::find_delays
+    set delays [dict create]
+    dict for {name net} $timing_nets {
+        set drivers [sta::net_driver_pins $net]
+        if {[llength $drivers] != 1} continue
+        set sinks [dict create]
+        foreach load [sta::net_load_pins $net] {
+            set delay {}
+            foreach edge [get_timing_edges -from $drivers -to $load] {
+                foreach property {delay_max_rise delay_max_fall} {
+                    set value [get_property $edge $property]
+                    if {$delay eq "" || $value > $delay} { set delay $value }
+                }
+            }
+            if {$delay ne ""} { dict set sinks [get_full_name $load] $delay }
+        }
+        dict set delays $name [dict create sinks $sinks wire_cap [$net wire_capacitance [sta::cmd_scene] max]]
+    }
+    return $delays
+}
+
+set length_rc [dict create signal $wire_rc(signal) clock $wire_rc(clock)]
+set_estimate_rc $length_rc
+estimate_parasitics -placement
+set steiner_delays [sink_delays]
+foreach class {signal clock} {
+    set per_steiner($class) {}
+}
+dict for {name values} $steiner_delays {
+    set record [dict get $long_records $name]
+    set class [dict get $record wire]
+    set steiner [expr {1e15 * [dict get $values wire_cap] / [lindex $wire_rc($class) 1]}]
+    if {$steiner <= 0} continue
+    dict set long_records $name steiner $steiner
+    lappend per_steiner($class) [expr {[dict get $record capacitance] / $steiner}]
+}
+set delay_rc [dict create]
+foreach class {signal clock} {
+    if {[llength $per_steiner($class)] < 10} { fit_fail "only [llength $per_steiner($class)] $class nets with a Steiner estimate" }
+    dict set delay_rc $class [list [lindex $wire_rc($class) 0] [percentile $per_steiner($class) 0.5]]
+}
+set_estimate_rc $delay_rc
+estimate_parasitics -placement
+set estimate_delays [sink_delays]
+
+read_spef $spef
+set extracted_delays [sink_delays]
+foreach class {signal clock} {
+    set ratios($class) {}
+    set lengths($class) {}
+}
+dict for {name values} $extracted_delays {
+    set far ""
+    set far_delay 0.0
+    dict for {sink delay} [dict get $values sinks] {
+        if {$delay > $far_delay} {
+            set far $sink
+            set far_delay $delay
+        }
+    }
+    if {$far eq "" || ![dict exists $estimate_delays $name sinks $far]} continue
+    set estimate [dict get $estimate_delays $name sinks $far]
+    if {$estimate <= 0} continue
+    set record [dict get $long_records $name]
+    lappend ratios([dict get $record wire]) [expr {$far_delay / $estimate}]
+    if {[dict exists $record steiner]} {
+        lappend lengths([dict get $record wire]) [expr {[dict get $record length] / [dict get $record steiner]}]
+    }
+}
+foreach class {signal clock} {
+    if {[llength $ratios($class)] < 10} { fit_fail "only [llength $ratios($class)] $class nets with wire delays on both sides" }
+    lassign [dict get $delay_rc $class] resistance capacitance
+    set scale [percentile $ratios($class) 0.5]
+    dict set delay_rc $class [list [expr {$resistance * $scale}] $capacitance]
+    puts [format "FIT: %s wire, %d far sinks: routed over Steiner length median %.3f, p95 %.3f; extracted over estimated delay at %.4g fF/um median %.3f, p5 %.3f, p95 %.3f" \
+        $class [llength $ratios($class)] [percentile $lengths($class) 0.5] [percentile $lengths($class) 0.95] $capacitance \
+        $scale [percentile $ratios($class) 0.05] [percentile $ratios($class) 0.95]]
+}
+foreach label {length delay} {
+    foreach class {signal clock} {
+        puts [format "FIT: %s wire RC matched to the %s: %.4g ohm/um, %.4g fF/um" $class $label {*}[dict get [set ${label}_rc] $class]]
+    }
+}
 
 file mkdir [file dirname $out_file]
 set channel [open $out_file w]
 puts $channel "# Generated by scripts/fit_layer_rc.tcl from [file tail $database]; do not edit"
 puts $channel "# [llength $signal_nets] signal nets, [sta::unit_scale_abbreviation resistance]ohm and [sta::unit_scale_abbreviation capacitance]F per um, [sta::unit_scale_abbreviation resistance]ohm per cut"
+puts $channel [expr {$wire_fit eq "delay" ? "# set_wire_rc per um of Steiner length, matched to the extracted wire delay of nets over $long_net um in the median" \
+    : "# set_wire_rc per um of routed length, signal nets over $long_net um and trunk clock nets"}]
 foreach layer $layers {
     if {![dict exists $capacitance_fit $layer]} continue
     puts $channel "set_layer_rc -layer $layer -resistance [resistance_ui [dict get $resistance_fit $layer]] -capacitance [capacitance_ui [dict get $capacitance_fit $layer]]"
@@ -302,7 +448,7 @@ foreach cut $cut_layers {
     puts $channel "set_layer_rc -via $cut -resistance [resistance_ui [dict get $resistance_fit $cut]]"
 }
 foreach class {signal clock} {
-    lassign $wire_rc($class) resistance capacitance
+    lassign [dict get [set ${wire_fit}_rc] $class] resistance capacitance
     puts $channel "set_wire_rc -$class -resistance [resistance_ui $resistance] -capacitance [capacitance_ui $capacitance]"
 }
 close $channel

@@ -1,22 +1,23 @@
 #!/bin/bash
-# Setup slack change per endpoint from placement to the clock tree and to routing, at SS
+# Setup slack lost per endpoint after the clock tree, stage by stage, at SS
 #
 # bash scripts/stage_margins.sh
 #
-# Databases and SPEF may be named by PLACED_DB, CTS_DB, FINAL_DB and FINAL_SPEF.
-# Without a final SPEF the routed database is extracted with the platform's rules.
-# MARGIN_CASE, a Tcl file, is sourced in the routed session only, to plant a fault.
+# Compares the endpoint files that the flow writes (STAGE.endpoints in the build
+# folder). MARGIN_FINAL names the final stage (default 16_final). MARGIN_CASE, a
+# Tcl file, plants a fault: the final database is timed again in a session that
+# sources it, and that session's endpoint file stands in for the final one.
+# FINAL_DB and FINAL_SPEF name that session's database and SPEF, MARGIN_DIR its
+# folder (default build/checks/margins).
 
 set -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=${BUILD_DIR:-build/batfish_pme}
 openroad=${OPENROAD:-openroad}
-placed_db=${PLACED_DB:-$build/10_dplace.odb}
-cts_db=${CTS_DB:-$build/12_repair.odb}
-final_db=${FINAL_DB:-$build/15_final.odb}
-final_spef=${FINAL_SPEF:-$build/15_final.spef}
-logs=build/checks/margins
+final=${MARGIN_FINAL:-16_final}
+logs=${MARGIN_DIR:-build/checks/margins}
+export MARGIN_DIR=$logs
 mkdir -p "$logs"
 
 fail() {
@@ -24,31 +25,22 @@ fail() {
     exit 1
 }
 
-for database in "$placed_db" "$cts_db" "$final_db"; do
-    [ -f "$database" ] || fail "no database $database"
-done
-
-if [ -f "$final_spef" ]; then
-    final_parasitics=$final_spef
-else
-    final_parasitics=extract
-fi
-
-# one session a stage, each with its own log
+final_file=$build/$final.endpoints
 case_file=${MARGIN_CASE:-}
 unset MARGIN_CASE
-slack() {
-    local stage=$1
-    env MARGIN_STAGE=$stage MARGIN_DB=$2 MARGIN_CLOCKS=$3 MARGIN_PARASITICS=$4 ${5:+MARGIN_CASE=$5} \
-        "$openroad" -no_init -exit -threads 4 scripts/stage_margins.tcl > "$logs/$stage.log" 2>&1
-    local status=$?
-    grep -E "^(MARGIN|STAGE MARGINS|\[ERROR|Error)" "$logs/$stage.log"
-    [ $status -eq 0 ] || fail "the $stage session stopped with status $status; log in $logs/$stage.log"
-}
+if [ -n "$case_file" ]; then
+    final_db=${FINAL_DB:-$build/$final.odb}
+    final_spef=${FINAL_SPEF:-$build/$final.spef}
+    [ -f "$case_file" ] || fail "no case $case_file"
+    [ -f "$final_db" ] || fail "no database $final_db"
+    [ -f "$final_spef" ] || final_spef=extract
+    rm -f "$logs/$final.endpoints"
+    env MARGIN_STAGE=$final MARGIN_DB=$final_db MARGIN_PARASITICS=$final_spef MARGIN_CASE=$case_file \
+        "$openroad" -no_init -exit -threads 2 scripts/stage_margins.tcl > "$logs/$final.log" 2>&1
+    status=$?
+    grep -E "^(MARGIN|STAGE MARGINS|\[ERROR|Error)" "$logs/$final.log"
+    [ $status -eq 0 ] || fail "the $final session stopped with status $status; log in $logs/$final.log"
+    final_file=$logs/$final.endpoints
+fi
 
-rm -f "$logs"/*.slack
-slack placed "$placed_db" ideal placement
-slack cts "$cts_db" propagated placement
-slack routed "$final_db" propagated "$final_parasitics" "$case_file"
-
-MARGIN_STAGES="placed cts routed" BUILD_DIR=$build tclsh scripts/stage_margins.tcl
+MARGIN_FINAL=$final MARGIN_FINAL_FILE=$final_file BUILD_DIR=$build tclsh scripts/stage_margins.tcl

@@ -1,4 +1,4 @@
-# The correlation check must fail with every signal layer at 100 ohm/um and 0.3 fF/um
+# The correlation check must fail with M2 to M7 and both wire RCs at 100 ohm/um and 0.3 fF/um
 foreach layer {M2 M3 M4 M5 M6 M7} {
     set_layer_rc -layer $layer -resistance 0.1 -capacitance 0.3
 }

@@ -1,2 +1,2 @@
-# The stage margin check must fail when the routed session times every cell 10% slower
+# The stage margin check must fail when the final database is timed with a late cell derate of 1.10, not the SDC's 1.05
 set_timing_derate -late -cell_delay 1.10

@@ -1,0 +1,395 @@
+Batfish-PME wire RC correlation
+===============================
+
+Every repair before routing times the block on the placement estimate
+(``estimate_parasitics -placement``), which lays each net on a Steiner tree and prices it at
+one resistance and one capacitance per um, set by ``set_wire_rc``. The routed block is timed
+on extracted parasitics. Whatever the estimate misses comes out of the margin that the repair
+left, so we fit the estimate's RC to the extraction of a routed database and then measure
+how well it predicts each long net's wire delay. The figures below are from run route-1
+(databases of commit 9a26369), measured with the scripts of commit ``<commit>``.
+
+The fit
+-------
+
+``make layer-rc`` runs ``scripts/fit_layer_rc.tcl`` on the final database and writes
+``flow/batfish_pme/layer_rc.tcl``, which every stage reads after the kit's ``setRC.tcl``. The
+script reads each routed net's length per layer and its cuts per cut layer, extracts the
+database with the platform's rules, and fits resistance against length and cuts, and
+capacitance against length, by least squares over the 118,894 signal nets. On the signal
+nets over 20 um the fitted resistance is within 0.11% of the extracted one for 95% of the
+nets, and the fitted capacitance within 30.4%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - ohm/um
+     - fF/um
+     - Cut below
+     - ohm per cut
+   * - M2
+     - 29.74
+     - 0.1799
+     - V1
+     - 17.60
+   * - M3
+     - 31.29
+     - 0.1729
+     - V2
+     - 17.72
+   * - M4
+     - 18.02
+     - 0.2106
+     - V3
+     - 17.73
+   * - M5
+     - 18.99
+     - 0.1894
+     - V4
+     - 12.23
+   * - M6
+     - 11.87
+     - 0.2049
+     - V5
+     - 12.23
+   * - M7
+     - 12.50
+     - 0.1931
+     - V6
+     - 8.63
+
+The per-layer values serve the global-route estimate. The placement estimate reads only the
+two ``set_wire_rc`` values. The signal value is the fitted model summed over the signal nets
+over 20 um and divided by their routed length (33.85 ohm/um, 0.1912 fF/um), since those are
+the nets that the correlation judges. Shorter nets carry far more cuts per um and their
+drivers hide the wire's resistance anyway.
+
+The clock value needs care. OpenROAD gives the clock wire RC only to clock nets that reach
+no register clock pin (the trunk), because the global router keeps only those on the clock
+layers (M4 and up). Leaf nets, which reach the flops and SRAMs, are routed on the signal
+layers and estimated with the signal RC. The first fit took the clock value from all 2,805
+clock nets, leaves included, and got 59.78 ohm/um. Leaf nets alone extract at 70.73 ohm/um,
+mostly M2 and M3 with a via stack at every flop, while the 684 trunk nets extract at 34.64
+ohm/um. The generator now takes the clock value from the trunk nets only (34.64 ohm/um,
+0.1812 fF/um), which is what the estimate applies it to.
+
+The method
+----------
+
+``make rc-correlation`` runs ``scripts/rc_correlation.tcl`` on the final database and its
+SPEF. It reads the database, the SS views and the functional SDC with
+``::clock_tree_built`` set, so the clocks are propagated as in every stage after the tree
+(an ideal clock net gets no estimate at all). It then sources ``layer_rc.tcl`` and runs
+``estimate_parasitics -placement``, the same estimate that the repair after the tree uses.
+
+Every routed signal or clock net whose routed length is over 20 um is compared. The wire
+delay at a sink is the delay of the timing graph's wire arc from the driver pin to that sink,
+the later of rise and fall, before the SDC's 5% net derate. Each net is judged at its far
+sink, the sink with the longest extracted wire delay, because a relative error at a near
+sink that sees a fraction of a ps says nothing. The error is (estimated - extracted) /
+extracted. The delay calculator takes a wire arc from the sink's Elmore constant and the
+driver's waveform. Measured at the far sinks, the arc delay is 0.981 of the Elmore constant
+in the median and 0.87 to 1.00 for 90% of them. The exceptions, up to 13 times, are nets
+driven straight from an input port through its driving cell.
+
+To see why a net differs, the script also extracts the database for each net's total
+resistance and capacitance and takes the Steiner length from the estimate's wire capacitance.
+The log of the extracted over the estimated delay is split into four terms. These are the
+detour (twice the log of routed over Steiner length, since the wire's R and C both grow
+with it), R per um of routed wire against the estimate's, C per um likewise, and the rest
+(tree shape, where the far sink sits, pin loads). The report names the largest term of each
+worst net as its cause, and also writes every compared net to a ``.nets`` file beside it.
+
+Results on route-1
+------------------
+
+Of 121,699 routed nets, 14,201 are over 20 um and all of them are compared: 13,416 signal
+nets and 785 clock nets (492 leaf, 293 trunk). The limits are a median error of 5% and a
+95th percentile of 12% on all nets.
+
+.. list-table:: Error at the far sink, median / 95th percentile (mean), route-1
+   :header-rows: 1
+
+   * - Nets
+     - Last recorded run (ideal clocks)
+     - Clocks propagated, clock RC from all clock nets
+     - Clock RC from trunk nets (proposed)
+     - RC matched to delay per um of Steiner length
+   * - signal
+     - 35.0% / 89.7%
+     - 35.0% / 89.7% (-15.9%)
+     - 35.0% / 89.7% (-15.9%)
+     - 37.9% / 115.8% (+6.9%)
+   * - clock
+     - 100% / 100%
+     - 52.4% / 111.3% (-9.9%)
+     - 41.1% / 81.8% (-31.6%)
+     - 34.3% / 79.3% (-23.4%)
+   * - clock, trunk
+     - 
+     - 55.4% / 142.5% (+55.7%)
+     - 21.8% / 64.6% (-2.4%)
+     - 21.4% / 65.7% (+1.2%)
+   * - clock, leaf
+     - 
+     - 50.7% / 83.0% (-49.0%)
+     - 50.7% / 83.1% (-49.0%)
+     - 42.7% / 81.3% (-38.0%)
+   * - all
+     - 37.6% / 100%
+     - 36.1% / 90.4% (-15.5%)
+     - 35.3% / 89.2% (-16.7%)
+     - 37.7% / 113.9% (+5.2%)
+
+The check fails in every column. The proposed generator gains 0.8 points of median and 1.2
+of 95th percentile on all nets, and takes the trunk clock nets from a 56% overestimate to
+an unbiased one. Its distribution:
+
+.. list-table:: Nets per error bin, clock RC from trunk nets, route-1
+   :header-rows: 1
+
+   * - Error
+     - Signal
+     - Clock
+     - All
+   * - below -50%
+     - 3,278
+     - 275
+     - 3,553
+   * - -50% to -25%
+     - 2,922
+     - 208
+     - 3,130
+   * - -25% to -12%
+     - 1,597
+     - 84
+     - 1,681
+   * - -12% to -5%
+     - 752
+     - 35
+     - 787
+   * - -5% to 5%
+     - 1,055
+     - 54
+     - 1,109
+   * - 5% to 12%
+     - 666
+     - 28
+     - 694
+   * - 12% to 25%
+     - 838
+     - 39
+     - 877
+   * - 25% to 50%
+     - 1,113
+     - 44
+     - 1,157
+   * - 50% to 100%
+     - 920
+     - 18
+     - 938
+   * - 100% and over
+     - 275
+     - 0
+     - 275
+
+Only 2,590 of the 14,201 nets (18.2%) fall within 12%.
+
+Of the compared nets, 1,040 are driven by an SRAM output. The SRAMs have a typical view
+only, so those nets' driver waveforms, and their wire delays on both sides, are estimates.
+Their ratio of estimate to extraction hardly depends on the driver, since the arc delay
+follows the Elmore constant.
+
+What limits the estimate
+------------------------
+
+The error is not a bias that a better per-um value can take out. It is a spread from net to
+net, and it comes from the route and its layers, neither of which a placement estimate
+knows.
+
+.. list-table:: Terms of log(extracted / estimated delay), median and standard deviation, route-1
+   :header-rows: 1
+
+   * - Nets
+     - Delay ratio
+     - Detour, twice
+     - R per um
+     - C per um
+     - Rest
+   * - signal
+     - +0.235, 0.721
+     - +0.055, 0.689
+     - -0.065, 0.486
+     - -0.004, 0.141
+     - +0.068, 0.306
+   * - clock, trunk
+     - +0.031, 0.417
+     - +0.006, 0.294
+     - -0.006, 0.238
+     - +0.027, 0.182
+     - +0.045, 0.373
+   * - clock, leaf
+     - +0.708, 0.550
+     - +0.051, 0.303
+     - +0.767, 0.242
+     - -0.083, 0.083
+     - +0.032, 0.473
+
+For signal nets the detour and R per um spread the delay most. Capacitance per um is not
+the problem.
+
+The detour is small for most nets and very large for some. The routed length of a signal net
+over 20 um is 1.028 times its Steiner length in the median, but the 95th percentile is 2.62,
+and 19.7% of the nets route more than 1.25 times their Steiner length. On the 9,981 signal
+nets that route within 1.1 times, the error is still 29.4% in the median and 85.4% at the
+95th percentile. The 3,435 nets beyond read 56.0% and 92.0%, and their extracted delay is 2.2
+times the estimate in the median. Of the 1,196 signal nets that route more than twice their
+Steiner length, 461 end on an SRAM pin, 393 of them on the near queue's register files. The
+ten largest misses, where the estimate falls 266 to 387 ps short (3 to 19 ps estimated), are
+all inputs of those register files. Six of them are 2-pin nets from hold buffers with a
+Steiner length of 15 to 23 um and a route of 259 to 326 um.
+
+Resistance per um follows the layers that the router picked. Among signal nets that route
+within 1.1 times their Steiner length, those with more than two thirds of their length on
+M1 to M3 extract at 55.8 ohm/um in the median and their delay reads 1.55 times the estimate,
+while those with more than two thirds on M6 and M7 extract at 15.6 ohm/um and read 0.63
+times. One value per um can only move that spread. The wire delay scales with the
+resistance, and scaling every estimated signal delay by 1.10 gives the lowest median, 34.7%,
+while matching the median ratio (a factor of 1.265) raises the 95th percentile to 113.8%.
+
+We tried the effective RC per um of Steiner length that the detour suggests, with
+``RC_WIRE_FIT=delay``. The generator then takes the capacitance from the extracted total per
+um of Steiner length, and scales the resistance so that the estimated and extracted far-sink
+delays agree in the median. It gives 42.19 ohm/um and 0.2011 fF/um for signals and 35.63
+ohm/um and 0.1879 fF/um for the trunk. The bias goes (the mean error on all nets moves from
+-16.7% to +5.2%), but the median error rises to 37.7% and the 95th percentile to 113.9%, because the nets that
+the estimate already prices too high move further up while the detoured nets stay far below.
+The generator therefore still writes the values matched to routed length by default.
+
+Worst nets
+----------
+
+By relative error, the worst signal nets are short, fast nets on the upper layers that the
+estimate prices too high, for example:
+
+.. list-table:: Worst signal nets by relative error, route-1
+   :header-rows: 1
+
+   * - Net
+     - Routed / Steiner (um)
+     - Layers M1-M3 / M4-M5 / M6-M7
+     - ohm/um, fF/um
+     - Extracted / estimated (ps)
+     - Error
+   * - ``_012989_``
+     - 61.2 / 60.7
+     - 3 / 5 / 92%
+     - 17.0, 0.105
+     - 3.57 / 12.47
+     - +249.5%
+   * - ``_024239_``
+     - 77.0 / 76.8
+     - 1 / 15 / 84%
+     - 15.8, 0.112
+     - 6.24 / 19.94
+     - +219.8%
+   * - ``net18126``
+     - 65.2 / 65.0
+     - 1 / 99 / 0%
+     - 21.7, 0.088
+     - 4.62 / 14.17
+     - +206.8%
+
+They have no detour. They run on M4 to M7 at half the estimate's resistance per um, with
+few neighbours, so their capacitance per um is also half. The worst clock nets by relative
+error are the other kind: gated clock nets of the pipeline's third stage
+(``clknet_3_*_u_pipeline.u_s3_data.gen_slice*.slice_clk``) route 2.6 to 4.5 times their
+Steiner length and read 91% to 97% below the extraction (78.4 ps extracted against 2.8 ps
+estimated on the worst). Timing loses most on the detoured nets, as the register-file inputs
+above show, and the relative error ranks them below the overestimated ones, so the report
+lists them apart by the ps missed.
+
+What the flow can do
+--------------------
+
+- Read the regenerated ``layer_rc.tcl`` (clock RC from the trunk nets). It is the only
+  change that improves the figures, and it also gives the clock tree stage a trunk RC that
+  matches the routed trunk instead of one 1.7 times too resistive.
+- Do not fold the detour into ``set_wire_rc``. The median detour is 3%, and the 20% of nets
+  that detour much further are not known before routing.
+- Take the detours out at the source. They cluster at the inputs of the near queue's
+  register files, where hold buffers and placement buffers crowd the pins. A keep-out, a
+  wider pin channel in front of those macros, or hold buffers placed away from the pins
+  would shorten the worst routes by 250 um or more.
+- Judge the pre-route repair on a route-aware estimate. The global-route estimate
+  (``estimate_parasitics -global_routing`` with the per-layer values) knows both the layers
+  and the detours, and so does the first extraction that the ECO stage reads. The 5% and 12%
+  limits are out of reach for the placement estimate on this block, since its error on nets
+  without a detour is already 29% in the median.
+- Leaf clock nets read 49% low in the mean, because they are routed on M2 and M3 with a via
+  stack per flop and get the signal RC. No ``set_wire_rc`` value reaches them alone, so the
+  stages before routing see leaf wire delays about half as long as they are.
+
+Stage margins
+-------------
+
+``make stage-margins`` compares the setup slack at SS of every endpoint after the tree and
+its repair (``12_repair.endpoints``) with each later stage whose endpoint file exists: the
+global route (``13_groute``), the detailed route before the ECO (``14_droute``, from the ECO
+stage's first extraction), the ECO (``15_eco``) and the final database (``16_final``). The
+final stage is judged, and no endpoint with a slack of 0 ps or more after the tree may fall
+below -20 ps there. A missing final file fails the check, and a missing intermediate file is
+listed as not measured. The failing case times the final database again with a late cell
+derate of 1.10 in place of the SDC's 1.05.
+
+Route-1 has no ECO and wrote endpoint files only after the tree and at the end, so only
+``12_repair`` against ``15_final`` is measured. Its slacks of paths through the SRAMs rest on
+the typical view with a 10% derate, so every figure below is an estimate.
+
+.. list-table:: Setup slack lost from 12_repair, ps, route-1 (estimate)
+   :header-rows: 1
+
+   * - Stage
+     - Endpoints
+     - Losing over 20 ps
+     - Met, then below -20 ps
+     - Median loss
+     - 95th percentile
+     - Worst
+   * - 13_groute, 14_droute, 15_eco
+     - not measured
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 15_final
+     - 51,535
+     - 15,439
+     - 617
+     - 1.9
+     - 176.9
+     - 645.5
+   * - 15_final, failing case
+     - 51,535
+     - 23,176
+     - 1,411
+     - 11.1
+     - 219.6
+     - 700.2
+
+The repair after the tree keeps 20 ps of setup margin, and the median endpoint loses 1.9 ps,
+so most endpoints keep their margin. The 95th percentile loses 177 ps, well beyond it, and
+399 of the 617 endpoints that miss are in the far queue.
+
+Not done
+--------
+
+- The correlation check fails on route-1 with every set of wire RC we tried. It stays in as
+  a listed miss.
+- The failing cases pass trivially while the checks fail on the real database, so they show
+  that each check can fail, not yet that it tells a good database from a bad one.
+- The global-route estimate was not correlated, and route-1 has no ``13_groute`` or
+  ``14_droute`` endpoint file, so the stage margins of the global route and of the detailed
+  route before the ECO are not measured.
