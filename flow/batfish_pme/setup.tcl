@@ -56,5 +56,5 @@ set clock_cluster_diameter 30
 set hold_margin 5
 
 # routing
-set global_route_adjustment 0.25
+set global_route_adjustment 0.20
 set detailed_route_iterations 64
