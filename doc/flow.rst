@@ -84,7 +84,8 @@ Stages
      - a supply net that fails ``check_power_grid``, a supply pin off its net
    * - 8 gplace
      - ``8_gplace.odb``, ``scan_chains.rpt``
-     - port buffers, timing-driven global placement at SS, scan chains stitched by place
+     - port buffers, timing-driven global placement at SS, port registers pulled toward
+       their pins, clock gates cloned per flop group, scan chains stitched by place
      - any ``check_setup`` warning (unconstrained endpoint, missing port delay, loop), a
        supply pin off its net
    * - 9 repair
@@ -103,19 +104,24 @@ Stages
        ``check_placement``
    * - 12 repair
      - ``12_repair.odb``, ``12_repair.v``, ``12_repair.endpoints``
-     - setup repair at SS, hold repair at both corners, detailed placement
+     - slew and capacitance repair, setup repair at SS, hold repair at both corners,
+       detailed placement, hold buffers counted by endpoint class
      - ``check_placement``, a supply pin off its net
    * - 13 groute
      - ``13_groute.odb``, ``13_groute.guide``
-     - global route on M2 to M7 (clocks from M4), then slew, setup and hold repair on its
-       parasitics with incremental routing
+     - global route on M2 to M7 (clocks from M4), timing on its parasitics; no repair
      - overflow left after 30 rounds
    * - 14 droute
      - ``14_droute.odb``, ``14_droute.drc.rpt``
      - detailed route
      -
-   * - 15 final
-     - ``15_final.odb``, ``.v``, ``.def``, ``.spef``, ``15_final.endpoints``
+   * - 15 eco
+     - ``15_eco.odb``, ``14_droute.endpoints``, ``15_eco.endpoints``
+     - rounds of extraction, slew, setup and hold repair on extracted wires, and
+       incremental routing, while a round gains (``flow/batfish_pme/eco.tcl``)
+     - routing violations left, a database that can't be written
+   * - 16 final
+     - ``16_final.odb``, ``.v``, ``.def``, ``.spef``, ``16_final.endpoints``
      - filler cells, extraction with the kit's rules, timing at both corners
      - ``check_placement``, an illegal macro, a supply pin off its net
 
@@ -268,31 +274,50 @@ Placement and repair
 --------------------
 
 Every switching port gets a ``BUFx2`` of its own before global placement, which runs timing
-driven at SS with the real 1,176 ps clock and a target density of 0.62. Its routability mode
+driven at SS with the real 1,176 ps clock and a target density of 0.62. Global placement
+weighs a port register's one wire to its pin against its many wires into the core, and left
+510 of them more than 60 um inside in route-1. So every port register more than 55 um from
+its pin then moves to 45 um inside it, straight in from its edge, and detailed placement
+legalizes it. Pulling them to 20 um instead crowded the edges: the congestion estimate rose
+from 74 to 1,327 overflows. Its routability mode
 is off: on the first full netlist it ran five rounds of cell inflation, could not lower the
 estimated congestion (1.16 to 1.14), reverted each time and doubled the stage's run time.
-Repair then spreads the tie cells, fixes slew, capacitance and fanout, and repairs setup
-with the 20 ps margin below, using LVT and SLVT sizes. Detailed placement legalizes, and a
+Repair then spreads the tie cells, fixes slew, capacitance and fanout with 20% margin on
+the limits, and repairs setup with the 20 ps margin below, using LVT and SLVT sizes. Detailed placement legalizes, and a
 global route (ten rounds at most) gives the overflow of each layer as a congestion estimate.
 
 Clock trees
 -----------
 
 ``flow/batfish_pme/clock.tcl`` builds one tree per clock port with the kit's ``BUFx4`` to
-``BUFx16f`` and a ``BUFx16f`` root, with clock wires estimated on M5 because clocks route
-on M4 and above. The steps around the tree builder are the block's own:
+``BUFx16f`` and a ``BUFx16f`` root, in one run of the tree builder, with sink clusters of at
+most 30 flops within 30 um. Clock wires are estimated with the trunk value of the fitted RC
+(34.6 ohm/um), because the placement estimate applies the clock value only to trunk nets;
+leaf nets get the signal value. The steps around the tree builder are the block's own:
 
-1. The 42 SRAM clock pins leave the ``clk`` net before the tree is built. Each SRAM then
+1. After global placement every clock gate is cloned until each copy drives at most 30
+   flops within 30 um, and each copy moves to the middle of its flops (160 gates become
+   about 480). A gate drives one 64-bit slice, whose flops placement spreads along the
+   datapath, up to 150 um wide in route-1, where its leaf wires broke the clock slew limit.
+   The clones share the gate's clock, enable and test inputs.
+2. The 42 SRAM clock pins leave the ``clk`` net before the tree is built. Each SRAM then
    gets a ``BUFx16f`` at its clock pins, driven from the net two levels above the nearest
    leaf buffer that no clock gate drives. A SRAM clock pin loads 25 fF, and eight of them
    straight on one tree net had slowed every leaf below it by up to 390 ps (run cts-1).
-2. The tree builder treats the 160 clock gates as sinks of their own and balances them
-   only roughly, so the flops behind some gates came out up to 50 ps ahead of the rest.
-   Each gate whose flops are early on average gets ``BUFx4`` delay buffers after it, in
-   two rounds against the mean of the ungated flops.
-3. ``reg_clk`` has only 186 flops, so its tree is about 220 ps shorter. Buffers go in at
+3. The tree builder puts the gates on a tree of their own and delays the register tree at
+   its root to match. On wide gated slices it overshot by 180 ps (run cts-5), which the
+   enable paths paid for, so the root delay chain is cut back until the ungated flops' mean
+   latency is level with the gated flops' mean.
+4. Each gate whose flops are still early on average gets ``BUFx4`` delay buffers after it,
+   in two rounds against the mean of the ungated flops.
+5. ``reg_clk`` has only 186 flops, so its tree is about 220 ps shorter. Buffers go in at
    its root until its mean latency is within 10 ps of ``clk``'s, because control commands
    cross between the two on the shared edge.
+
+A gate's clock pin is reached about 130 ps before its flops (the gate and its own subtree),
+and its enable is timed to that pin. Hanging the gates lower in the register tree was tried
+(runs cts-6 to cts-8): the tree has only 17 to 65 nets at the levels where they belong, and
+the gates that found their nearby nets taken were wired to distant ones.
 
 Port registers get no branch of their own. The sign-off counts port budgets from the mean
 clock arrival at the registers, and the SDCs take that arrival from the built tree

@@ -110,8 +110,48 @@ SRAMs (7,022 um2).
      - 0 (global route)
      - 0 after detailed routing; sign-off DRC and LVS pass
      - 18,014
+   * - cts-5
+     - 0857089, placement of 40f3311, clock RC 59.8 ohm/um, 199 gates
+     - clock tree, before repair
+     - not written
+     - -252.4 (propagated clocks, SS)
+     - not recorded
+     - -170.9 at FF before repair
+     - not run
+     - not run
+     - not written
+   * - cts-6 to cts-8
+     - 0857089, gates hung in the register tree after the tree builder
+     - clock tree, before repair
+     - 105,603 (cts-8)
+     - -270.2, -90.5, -97.7
+     - not recorded
+     - -404.2, -211.7, -401.3 at FF before repair
+     - not run
+     - not run
+     - 16,616 (cts-8)
+   * - cts-9
+     - 0857089, flow of 40f3311 (483 gates, trunk clock RC 34.6 ohm/um)
+     - repair after the tree; global route
+     - 121,024 (23,896 flops)
+     - -104.3 before repair, +16.6 after (SS)
+     - not recorded
+     - -0.3 at FF after repair (13,926 hold buffers)
+     - 5 after 30 rounds at 0.25: global route failed
+     - not run
+     - 18,058
+   * - copy-rate
+     - RTL of 589aa43 and of f597ccd, Verilator 5.046
+     - bench workload at ``COPY_OUTSTANDING`` 16 and 48
+     - not applicable
+     - 1000 lines per 1000 cycles at both depths
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
 
 Each run that decided something has a record beside this table: ``trial-1.rst``,
 ``trial-3.rst`` (which also covers trial-2), ``place-9ae7c17.rst``, ``cts-1.rst`` (runs cts-1
-to cts-3) and ``route-1.rst``. From cts-2 on, timing is with propagated clocks at SS for
+to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9) and ``copy-rate.rst``. From cts-2 on, timing is with propagated clocks at SS for
 setup and FF for hold; route-1's figures are the sign-off's own, on extracted parasitics.
