@@ -15,5 +15,6 @@ estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/13_groute.electrical.rpt
 flow_report_cells
 flow_report_corners 13_groute
+flow_write_endpoint_slacks 13_groute
 write_guides $build_dir/13_groute.guide
 flow_save 13_groute
