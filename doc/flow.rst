@@ -370,7 +370,7 @@ Margins per stage
 -----------------
 
 Each stage repairs to a margin that the next one is expected to use up. The figures in the
-last column come from runs cts-3 and route-1.
+last column come from run route-2.
 
 .. list-table::
    :header-rows: 1
@@ -382,27 +382,30 @@ last column come from runs cts-3 and route-1.
    * - placement and repair (ideal clocks, placement parasitics, SS)
      - 20 ps slack after the 35 ps uncertainty
      - not repaired
-     - worst setup slack went from +26.5 to -36.4 ps with the tree, before its repair
-       (run cts-3)
+     - worst setup slack went from +8.8 to -122.2 ps with the tree, before its repair
+       (run route-2)
    * - clock tree and repair (propagated clocks, placement parasitics, SS and FF)
      - 20 ps
      - 5 ps at both corners beyond the 10 ps uncertainty
-     - with global-route parasitics the worst setup slack went from +24.8 to -233.7 ps and
-       hold at FF from -2.1 to -143.2 ps (run route-1)
+     - with global-route parasitics the worst setup slack went from +8.9 to -278.5 ps and
+       hold at FF from -7.8 to -107.4 ps (run route-2)
    * - global route (no repair)
      - none
      - none
-     - see the stage margin check on the routed database
+     - on extracted parasitics after detailed routing, -411.0 ps setup and -106.8 ps hold
+       at FF (run route-2)
    * - routing (extracted parasitics)
      - no endpoint that meets timing after the tree misses by more than 20 ps
      - 0 ps at FF
      - the sign-off
 
-The tree's setup margin of 20 ps does not cover what global routing showed. The loss comes
-from long wires that the placement estimate prices too low, the clock's leaf nets among them:
-a gated subtree whose 64 flops spread along the datapath had a 140 ps wire to one flop under
-global-route parasitics. ``make stage-margins`` measures the change per endpoint from the
-repaired tree to the routed database and writes the distribution.
+The tree's setup margin of 20 ps does not cover what routing showed. The loss comes from
+long wires that the placement estimate prices too low: in route-2 the worst of them were
+routed up to 6.7 times their Steiner length through the far port's edge, and 1,979
+endpoints that met timing after the tree missed by more than 20 ps on the routed database.
+No margin on the placement estimate can cover a detour of that size, so these wires are for
+the ECO on extracted parasitics. ``make stage-margins`` measures the change per endpoint
+from the repaired tree to each later stage that wrote its endpoint slacks.
 
 Own checks
 ----------
@@ -446,9 +449,8 @@ when it cannot run, and each has a ``-fails`` target that shows it failing on a 
 Not done yet
 ------------
 
-- Repair on routed parasitics. With global-route parasitics every buffer that the repair
-  inserts reroutes the whole design, so the stage after global routing repairs nothing; the
-  misses go to an ECO stage on the routed database (``eco.tcl`` is still empty).
-- The per-layer RC fitted to the routed database is written to ``flow/batfish_pme/layer_rc.tcl``
-  by ``make layer-rc`` but is not yet read by the flow, whose estimates still use the kit's
-  ``setRC.tcl`` and M5 for clock wires.
+- The post-route ECO stage. The Makefile's stage ``15_eco`` is in place, but its script is
+  not written, so run route-2 ran the final stage on the detailed route by hand.
+- A power grid that meets the 3% IR drop. Route-2 kept route-1's grid.
+- Two fits of the layer RC in a row within 2% per layer: route-2's fit moved the
+  capacitances by up to 8% (M7) and the trunk clock value from 34.6 to 39.0 ohm/um.

@@ -150,8 +150,18 @@ SRAMs (7,022 um2).
      - not applicable
      - not applicable
      - not applicable
+   * - route-2
+     - f597ccd, flow of 33d9e7a, clean clone
+     - detailed route; final stage by hand (no ECO); signoff run cut off by a machine restart
+     - 117,931 (23,662 flops)
+     - -411.0 (SS, extracted)
+     - -155,000
+     - -106.8 at FF
+     - 0 (global route, 30 rounds)
+     - 0 after 16 iterations; sign-off routing, DRC and LVS pass
+     - not recorded
 
 Each run that decided something has a record beside this table: ``trial-1.rst``,
 ``trial-3.rst`` (which also covers trial-2), ``place-9ae7c17.rst``, ``cts-1.rst`` (runs cts-1
-to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9) and ``copy-rate.rst``. From cts-2 on, timing is with propagated clocks at SS for
+to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst`` and ``route-2.rst``. From cts-2 on, timing is with propagated clocks at SS for
 setup and FF for hold; route-1's figures are the sign-off's own, on extracted parasitics.

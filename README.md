@@ -8,37 +8,48 @@ level on ASAP7 with 22 SRAMs, built for 850 MHz at SS (0.63 V, 100 C).
 
 ![Routed batfish_pme](doc/layout_routed.png)
 
-The picture shows the routed design of run route-1, M2 to M7 with the power straps (L-shaped
-die, notch for the management core in the northeast; the two queues' SRAM blocks sit on the
-south edge). It is drawn by `scripts/layout_routed_picture.py` from the final GDS (`make
-picture`), which also redraws the placed view `doc/layout_placed.png`.
+The picture shows the routed design of run route-2: standard-cell density on 4.32 um tiles,
+the 22 SRAMs by unit and the pins coloured by interface, on the L-shaped die with the notch
+for the management core in the northeast. It is drawn by `scripts/layout_dump.tcl` and
+`scripts/layout_picture.py` (`make picture`), which also redraw the placed view
+`doc/layout_placed.png`.
 
 ## Status
 
-The block is **not signed off**. This is the first full pass: the flow runs from RTL to a
-routed, filled database and a GDS, and the signoff command has run on it in both modes, so
-every class of miss is known. The misses stand in `signoff/pending`, each with its figure,
-and are listed below by class. Figures come from the runs named in `runs/README.rst`; the
-layout figures are from run route-1 on commit 9a26369.
+The block is **not signed off**. Run route-2 took the current flow from an empty build
+folder to a routed, filled database and a GDS, and the signoff command and every own check
+ran on it, but the post-route ECO stage is not written yet, so no repair has seen routed
+wires. `make signoff` has not yet run in one piece from a clean checkout. The misses stand
+in `signoff/pending`, each with its figure, and are listed below by class. Layout figures
+are from run route-2 (commit 33d9e7a, RTL of f597ccd) unless another run is named.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock | 850 MHz (1.176 ns) at SS, hold at FF | setup -400.4 ps at SS (867 of 49,756 endpoints, 43.98 ns in all), hold -135.2 ps at FF (1,825 endpoints), on extracted parasitics with no repair after routing: **missed** | route-1, 9a26369 |
-| Clock, after the tree | 850 MHz at SS | +24.8 ps setup at SS, -2.1 ps hold at FF (placement parasitics, propagated clocks) | cts-3, 64d6cc0 |
-| Copy rate at round trip = `COPY_OUTSTANDING` | 1000 lines per 1000 cycles | 1000, also 1000 with host reads on the far tier | bench `test=workload`, 276ea01 |
-| Host write to both tier ports | at most 12 cycles | 9 cycles | bench `test=latency`, 276ea01 |
-| Utilization on the L-shaped core | 52% at the start | 52.1% after placement (netlist cells and SRAMs); 58.6% after the tree and hold repair | place-9ae7c17, cts-3 |
-| SLVT share of cells | at most 32% | 5.3% | cts-3, 64d6cc0 |
-| Cells | planned 50,000 (ceiling 100,000) | 100,506 synthesized, 103,250 placed, 120,422 after the tree and hold repair | cts-3, 64d6cc0 |
+| Clock | 850 MHz (1.176 ns) at SS, hold at FF | setup -411.0 ps at SS (2,328 endpoints, 155.0 ns in all), hold -106.8 ps at FF, on extracted parasitics with no repair after routing: **missed** | route-2, 33d9e7a |
+| Clock, after the tree | 850 MHz at SS | +8.9 ps setup at SS, -7.8 ps hold at FF (placement parasitics, propagated clocks) | route-2, 33d9e7a |
+| Copy rate at round trip = `COPY_OUTSTANDING` | 1000 lines per 1000 cycles | 1000 at 16 and at 48, also with host reads on the far tier | copy-rate, f597ccd |
+| Host write to both tier ports | at most 12 cycles | 9 cycles | bench `test=latency`, f597ccd |
+| Utilization on the L-shaped core | 52% at the start | 52.1% at the floorplan (netlist cells and SRAMs) | route-2, 33d9e7a |
+| Die area | at most 59,100 um2 | 241.9 um square bounding box of the L (237.60 um core and 2.16 um margins) | route-2, 33d9e7a |
+| SLVT share of cells | at most 32% | 4.3% | route-2, 33d9e7a |
+| Cells | about 100,000 at `COPY_OUTSTANDING` 16 | 99,416 synthesized, 103,565 placed, 117,931 after the tree and hold repair | route-2, 33d9e7a |
 | Setup and hold uncertainty | 35 ps, 10 ps | in the SDC of both modes | |
-| Static IR drop | 3% per rail, 3 mW per SRAM | VDD 6.85%, VSS 5.66%, at a far queue SRAM: **missed** | route-1, 9a26369 |
-| Layer RC correlation on nets over 20 um | median 5%, 95th percentile 12% | median 37.6%, 95th percentile 100% (signal nets 35.0%, 89.7%): **missed**; fitted layer RC 33.85 ohm/um for signals and 59.8 ohm/um for clocks | route-1, 9a26369 |
-| Stage margins | no endpoint that meets timing after the tree misses by over 20 ps after routing | 617 endpoints miss by more than 20 ps; median loss 13.1 ps, worst 647.4 ps: **missed** | route-1, 9a26369 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (among them routing, DRC, LVS, equivalence, gate-level bench, structure, crossings, power, sdc); rtl, ir, slack, clocks and electrical fail | route-1, 9a26369 |
-| Global routing | no overflow | 0 overflow on M2 to M7 | route-1, 9a26369 |
-| Detailed routing | no violation | 0 violations after 8 iterations (58.5 minutes on 8 threads); sign-off routing, DRC and LVS pass | route-1, 9a26369 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%), 18 of 20 (90%) | signoff mutants, 276ea01 |
-| Coverage | 90% of lines and branches | 100% of 1,086 lines and 540 branches | signoff coverage, a0a0b2a |
+| Static IR drop | 3% per rail, 3 mW per SRAM | VDD 6.85%, VSS 5.66%, at a far queue SRAM, on route-1's grid: **missed** | route-1, 9a26369 |
+| Layer RC correlation on nets over 20 um | median 5%, 95th percentile 12% | median 34.3%, 95th percentile 85.6% (signal nets 33.4%, 85.9%; clock nets 50.8%, 82.5%): **missed** | route-2, 33d9e7a |
+| Stage margins | no endpoint that meets timing after the tree misses by over 20 ps after routing | 1,979 endpoints miss by more than 20 ps; median loss 1.5 ps, 95th percentile 159.8 ps, worst 605.8 ps: **missed** | route-2, 33d9e7a |
+| Port registers | within 60 um of their pin | every registered port within 60 um | route-2, 33d9e7a |
+| Clock trees | insertion at most 400 ps, flop skew at most 80 ps at SS | insertion 460.7 ps, skew 178.9 ps on extracted wires: **missed** | route-2, 33d9e7a |
+| Global routing | no overflow | 0 overflow on M2 to M7 | route-2, 33d9e7a |
+| Detailed routing | no violation | 0 violations after 16 iterations (61 minutes on 10 threads) | route-2, 33d9e7a |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%), 18 of 20 (90%) | signoff mutants, f597ccd |
+| Coverage | 90% of lines and branches | 100% of 1,086 lines and 540 branches | signoff coverage, f597ccd |
+
+Sign-off verdict: none yet for route-2. Its `signoff run --record` was cut off by a machine
+restart before it ended. Of the groups that had finished, lock, placement, size, structure,
+design, bench, coverage, grid, crossings, equivalence, LVS, parasitics, corners, power,
+gate-level bench, macros and DRC passed; slack, electrical and IR drop had misses (see
+`signoff/pending`); the rtl group failed only on pending rows for misses that no longer
+exist, which are now removed. Route-1's whole run ended in SIGNOFF FAIL.
 
 ## Closed and open
 
@@ -46,43 +57,39 @@ Closed:
 - Interface specification, plan, integration notes and review table (`doc/`).
 - Murphi models of the ordering rules (`make model`, outside CI): no counterexample.
 - RTL of every unit at full size, 22 SRAMs, clock gates and SRAMs behind wrappers. RTL freeze
-  at commit 0857089; later RTL changes each need a reason from a report, a review finding or
-  a failing test, named in their commit. There has been none.
-- Self-checking testbench with a reference model, twelve runs, 5.8 s of simulation; 28 of 30
-  mutants and 18 of 20 control mutants caught; 100% line and branch coverage, in CI.
+  at commit 0857089. One later change, with its reason from the sign-off's RTL comparison:
+  the copy read tracker is sized from the copier table (f597ccd, review row DR-15).
+- Logic equivalence with the RTL: synthesis keeps every flop's RTL name, and the sign-off's
+  RTL comparison proves every register and SRAM input of the final netlist (route-2).
+- Self-checking testbench with a reference model, twelve runs; 28 of 30 mutants and 18 of
+  20 control mutants caught; 100% line and branch coverage, in CI.
+- Copy rate at both ends of the copier table (review finding DR-10, run copy-rate).
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS with a database per
   stage: L-shaped floorplan, pins by interface, SRAMs in facing pairs, power grid to M9,
-  scan chains stitched by placement, clock trees, hold repair at FF, global and detailed
+  scan chains stitched by placement, port registers pulled to their edge, clock gates cloned
+  per flop group, clock trees on the fitted RC, hold repair at FF, global and detailed
   routing on M2 to M7, fill, GDS and hand-off views.
 - 16 scan chains, one clock each; the scan shift simulation passes through every chain and
   fails on a cut chain (`make scan-shift`, `make scan-shift-fails`).
-- Global routing with no overflow (DR-9 and DR-11).
+- Port registers within 60 um of their pins.
 
 Open, by class (figures in `signoff/pending`):
-- Setup: -400.4 ps at SS, 867 endpoints, and -43.1 ps at `scan_out[1]`. No repair has run
-  on routed wires yet; the worst path is the copier stall into the far queue's slice registers.
-- Hold: -135.2 ps at FF, 1,825 endpoints (605 at SS). The tree was built on an M5 clock wire
-  estimate of 19 ohm/um; the routed clock nets fit 60 ohm/um, and gated subtrees reach flops
-  spread along the datapath.
-- Electrical: 1,816 pins over the 320 ps slew limit, 14 over their capacitance limit.
-- IR drop: 6.85% on VDD and 5.66% on VSS at a far queue SRAM, against 3%.
-- Logic: the sign-off's RTL comparison leaves 6,768 registers and 90 SRAM inputs unproved,
-  because 1,335 RTL registers that synthesis removed have no partner. Equivalence with the
-  synthesized netlist and the gate-level bench pass.
-- Own checks: stage margins (617 endpoints), layer RC correlation (37.6% median), clock
-  spread (172.6 ps against 80) and insertion (476.9 ps against 400), port registers (510
-  ports farther than 60 um from their pin).
-- Cell count: 120,422 in the final netlist against the planned 50,000 (100,506 after
-  synthesis, within the sign-off's 1.5 times the plan). About 23,900 flops of the 512-bit
-  datapath, each with an inverter because the scan flop has only QN, and 12,758 hold buffers.
-- Clocks: port registers up to 78.0 ps off the mean clock arrival (limit 58.8 ps, 102 of 7,226
-  at SS), and 69 clock pins over the 60 ps slew limit at TT (worst 390.1 ps).
+- Post-route ECO: the stage (`15_eco`) is not written yet, so route-2's setup, hold, slew
+  and capacitance misses have seen no repair on routed wires.
+- Setup: -411.0 ps at SS, 2,328 endpoints. The worst wires were routed up to 6.7 times
+  their Steiner length through the far port's edge, where the pulled port registers now
+  crowd the far queue's pin channels.
+- Hold: -106.8 ps at FF.
+- Electrical: 2,679 pins over the 320 ps slew limit, 53 over their capacitance limit.
+- IR drop: 6.85% on VDD and 5.66% on VSS at a far queue SRAM, against 3% (route-1's grid,
+  which route-2 kept).
+- Own checks: stage margins (1,979 endpoints), layer RC correlation (34.3% median), clock
+  insertion (460.7 ps against 400) and flop skew (178.9 ps against 80).
+- The copier stall's planned buffer tree to every gate enable is not built. The enables are
+  timed to their gate's clock pin, about 130 ps ahead of its flops (run cts-9).
 
-Not run or not checked: `make signoff` in one piece from a clean checkout (route-1 ran the
-same stages, the command and every own check one at a time, with the tree and repair built
-in a scratch folder and copied in); the copy rate at `COPY_OUTSTANDING` 16 and 48 on its own
-(the bench may not override the parameter, so only the built value, 16, is measured); an ECO
-stage on the routed database (`flow/batfish_pme/eco.tcl` is still empty).
+Not run or not checked: `make signoff` in one piece from a clean checkout; `make handoff`
+on route-2; the IR map of a new grid.
 
 ## Tools
 
