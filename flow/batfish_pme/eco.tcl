@@ -1,1 +1,391 @@
-# Batfish-PME engineering changes on the frozen database; none yet
+# Batfish-PME timing ECO on the routed database
+
+set eco_max_rounds 2
+set eco_hold_buffer_percent 10
+set eco_route_attempts 3
+
+# The router's freed memory stays with the thread arena that held it, and
+# with one arena per thread that came to 15 GB on this block
+set eco_route_environment {MALLOC_ARENA_MAX=2}
+
+# A round gains when one of these moves by more than its step
+set eco_gain_setup_ps 2.0
+set eco_gain_hold_ps 2.0
+set eco_gain_tns_fraction 0.02
+
+# Each step of a round runs in a session of its own, for two reasons. The
+# detailed router alone needs about 20 GB on this block, and the timer with
+# two corners of parasitics adds 4 GB. And extraction rewrites the wires
+# that it measures (below), so its session must not be the one that writes
+# the database.
+proc eco_session {name command {environment {}}} {
+    set script $::build_dir/15_eco.$name.tcl
+    set channel [open $script w]
+    puts $channel "source [list $::flow_root/flow/lib/route.tcl]"
+    puts $channel "source [list $::block_dir/eco.tcl]"
+    puts $channel $command
+    close $channel
+
+    set log $::build_dir/15_eco.$name.log
+    set usage $::build_dir/15_eco.$name.time
+    set failed [catch {
+        exec env {*}$environment /usr/bin/time -f "%e %M" -o $usage [info nameofexecutable] \
+            -no_init -exit -threads $::env(THREADS) $script >& $log
+    } message options]
+    set status 0
+    if {$failed} {
+        set status -1
+        if {[lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS"} { set status [lindex [dict get $options -errorcode] 2] }
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    foreach line [regexp -all -inline -line {^FLOW.*$} $text] { puts $line }
+
+    set seconds 0
+    set kilobytes 0
+    if {[file exists $usage]} {
+        set channel [open $usage]
+        regexp {([\d.]+) (\d+)\s*$} [read $channel] -> seconds kilobytes
+        close $channel
+    }
+    return [list $status $seconds [expr {$kilobytes / 1048576.0}]]
+}
+
+# OpenRCX orders every wire before it measures them, and the ordering is
+# not geometry-preserving (a clean route came back with shorts), so each
+# extraction runs on a copy of the database in a session of its own
+proc eco_extract {database stage} {
+    set script $::build_dir/$stage.extract.tcl
+    set spef $::build_dir/$stage.spef
+    set channel [open $script w]
+    puts $channel "read_db [list $database]"
+    puts $channel "define_process_corner -ext_model_index 0 X"
+    puts $channel "extract_parasitics -ext_model_file [list $::kit_rcx_rules]"
+    puts $channel "write_spef [list $spef]"
+    close $channel
+
+    file delete $spef
+    set log $::build_dir/$stage.extract.log
+    if {[catch {exec [info nameofexecutable] -no_init -exit -threads $::env(THREADS) $script >& $log} message]} {
+        flow_fail "extraction of $database stopped: $message (see $log)"
+    }
+    if {![file exists $spef] || [file size $spef] == 0} { flow_fail "extraction of $database wrote no SPEF" }
+
+    # Placement estimates first, so that the resizer prices the nets that it
+    # changes. Every net in the SPEF then replaces its estimate.
+    estimate_parasitics -placement
+    foreach corner $::flow_corners {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc eco_figures {} {
+    return [dict create \
+        setup_wns [flow_worst max SS] \
+        setup_tns [format %.1f [total_negative_slack -corner SS -max]] \
+        setup_count [sta::endpoint_violation_count max] \
+        hold_ff [flow_worst min FF] \
+        hold_ss [flow_worst min SS] \
+        hold_count [sta::endpoint_violation_count min] \
+        slew [sta::max_slew_violation_count] \
+        cap [sta::max_capacitance_violation_count]]
+}
+
+proc eco_summary {figures} {
+    dict with figures {
+        return "setup WNS $setup_wns ps, TNS $setup_tns ps at SS ($setup_count endpoints), hold $hold_ff ps at FF and $hold_ss ps at SS ($hold_count endpoints), slew $slew, cap $cap"
+    }
+}
+
+# A group without paths counts as met
+proc eco_slack {figures key} {
+    set value [dict get $figures $key]
+    return [expr {$value eq "none" ? 1e6 : $value}]
+}
+
+proc eco_met {figures} {
+    foreach key {setup_wns hold_ff hold_ss} {
+        if {[eco_slack $figures $key] < 0} { return 0 }
+    }
+    return [expr {[dict get $figures slew] + [dict get $figures cap] == 0}]
+}
+
+proc eco_gains {before after} {
+    set better_setup [expr {[eco_slack $after setup_wns] - [eco_slack $before setup_wns] > $::eco_gain_setup_ps}]
+    set better_hold [expr {[eco_slack $after hold_ff] - [eco_slack $before hold_ff] > $::eco_gain_hold_ps}]
+    set tns [dict get $before setup_tns]
+    set better_tns [expr {$tns < 0 && [dict get $after setup_tns] - $tns > -$tns * $::eco_gain_tns_fraction}]
+    set fewer_electrical [expr {[dict get $after slew] + [dict get $after cap] < [dict get $before slew] + [dict get $before cap]}]
+    return [expr {$better_setup || $better_hold || $better_tns || $fewer_electrical}]
+}
+
+proc eco_write_dict {file values} {
+    set channel [open $file w]
+    puts $channel $values
+    close $channel
+}
+
+proc eco_read_dict {file} {
+    set channel [open $file]
+    set values [string trim [read $channel]]
+    close $channel
+    return $values
+}
+
+# Master and place of every cell, and the pins of every signal net
+proc eco_snapshot {} {
+    array unset ::eco_cells
+    array unset ::eco_nets
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set ::eco_cells([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set ::eco_nets([$net getName]) [eco_pins $net]
+    }
+}
+
+proc eco_pins {net} {
+    set pins {}
+    foreach term [$net getITerms] {
+        lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+    }
+    foreach term [$net getBTerms] {
+        lappend pins [$term getName]
+    }
+    return [lsort $pins]
+}
+
+# Outline and pin shapes of a master. A threshold-voltage swap keeps them,
+# so it leaves the cell's wires valid.
+proc eco_footprint {master_name} {
+    if {![info exists ::eco_footprints($master_name)]} {
+        set master [[ord::get_db] findMaster $master_name]
+        set shapes [list [$master getWidth] [$master getHeight]]
+        foreach term [$master getMTerms] {
+            foreach pin [$term getMPins] {
+                foreach box [$pin getGeometry] {
+                    lappend shapes [list [$term getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        set ::eco_footprints($master_name) [lsort $shapes]
+    }
+    return $::eco_footprints($master_name)
+}
+
+# New cells, and cells with a master of another footprint
+proc eco_changed_cells {} {
+    set added 0
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![info exists ::eco_cells($name)]} {
+            incr added
+        } elseif {[eco_footprint [lindex $::eco_cells($name) 0]] ne [eco_footprint [[$inst getMaster] getName]]} {
+            incr resized
+        }
+    }
+    return [list $added $resized]
+}
+
+# Legalise the new and resized cells only: every other placed cell is locked
+# while the placer runs, so no routed neighbour moves
+proc eco_legalise {} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[info exists ::eco_cells($name)] &&
+            [eco_footprint [lindex $::eco_cells($name) 0]] eq [eco_footprint [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Signal nets that are new, or whose pins changed, or one of whose cells has
+# moved, turned or taken a master with other pin shapes since the snapshot
+proc eco_changed_nets {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![info exists ::eco_cells($name)]} {
+            set moved_cells($name) 1
+            continue
+        }
+        lassign $::eco_cells($name) master location orient
+        set new_master [[$inst getMaster] getName]
+        if {$location ne [$inst getLocation] || $orient ne [$inst getOrient] ||
+            ($master ne $new_master && [eco_footprint $master] ne [eco_footprint $new_master])} {
+            set moved_cells($name) 1
+        }
+    }
+    set changed {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![info exists ::eco_nets($name)] || $::eco_nets($name) ne [eco_pins $net]} {
+            lappend changed $net
+            continue
+        }
+        foreach term [$net getITerms] {
+            if {[info exists moved_cells([[$term getInst] getName])]} {
+                lappend changed $net
+                break
+            }
+        }
+    }
+    return $changed
+}
+
+proc eco_destroy_wires {nets} {
+    set count 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
+# repair_timing moves a fully routed design to incremental global routing
+# for each net that it changes, a FastRoute call per move on this block.
+# The wires are judged by extraction at the end of each round, so the
+# repair runs on placement estimates for the nets that it touches.
+proc eco_repair_timing {args} {
+    rename ::design_is_routed ::eco_design_is_routed
+    proc ::design_is_routed {args} { return 0 }
+    set failed [catch {repair_timing {*}$args} message options]
+    rename ::design_is_routed {}
+    rename ::eco_design_is_routed ::design_is_routed
+    return -options $options $message
+}
+
+# First session of a round: timing of the routed database on extracted
+# wires, then the repair, legalisation and global route of the changed nets
+# into 15_eco.groute.odb. It stops short of the repair when every check is
+# met or when the previous round gained too little.
+proc eco_repair_session {input label round {forced ""}} {
+    flow_open_late $input
+    set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::min_clock_layer-$::max_signal_layer
+    set_global_routing_layer_adjustment $::min_signal_layer-$::max_signal_layer $::global_route_adjustment
+
+    eco_extract $::build_dir/$input.odb $label
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build_dir/$label.electrical.rpt
+    flow_report_corners $label
+    if {$input eq "14_droute"} { flow_write_endpoint_slacks $input }
+    set figures [eco_figures]
+    eco_write_dict $::build_dir/$label.figures $figures
+    if {$forced ne ""} { eco_write_dict $::build_dir/15_eco.figures $figures }
+
+    set decision repair
+    if {$forced ne ""} {
+        set decision "$forced, so the stage ends on $input"
+    } elseif {[eco_met $figures]} {
+        set decision "every check met"
+    } elseif {$round > 1 && ![eco_gains [eco_read_dict $::build_dir/15_eco.figures] $figures]} {
+        set decision "round [expr {$round - 1}] gained too little"
+    } elseif {$round > $::eco_max_rounds} {
+        set decision "$::eco_max_rounds rounds done"
+    }
+    eco_write_dict $::build_dir/15_eco.figures $figures
+    eco_write_dict $::build_dir/15_eco.decision $decision
+
+    # the last extraction gives the stage's own reports
+    if {$decision ne "repair"} {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build_dir/15_eco.electrical.rpt
+        flow_report_cells
+        flow_report_corners 15_eco
+        flow_write_endpoint_slacks 15_eco
+        flow_save 15_eco
+        return
+    }
+
+    # repair on the extracted wires
+    eco_snapshot
+    set cells_before [llength [[ord::get_db_block] getInsts]]
+    global_route -start_incremental -congestion_iterations 5 -allow_congestion
+    repair_design -max_utilization $::max_utilization
+    eco_repair_timing -setup -setup_margin $::setup_margin -max_utilization $::max_utilization
+    # Reaching the buffer limit ends the hold repair with an error after the
+    # buffers are in. The round goes on with them, and the next round sees
+    # what is left.
+    if {[catch {
+        eco_repair_timing -hold -hold_margin $::hold_margin -max_utilization $::max_utilization \
+            -max_buffer_percent $::eco_hold_buffer_percent
+    } message]} {
+        if {![string match *RSZ-0060* $message]} { error $message }
+        puts "FLOW 15_eco round $round: hold repair stopped at $::eco_hold_buffer_percent% of the cells in buffers"
+    }
+    puts "FLOW 15_eco round $round repaired, placement estimates on the changed nets: [eco_summary [eco_figures]]"
+
+    # new and resized cells only
+    lassign [eco_changed_cells] added resized
+    eco_legalise
+    flow_connect_supplies
+
+    # The changed nets lose their wires. The global router then runs only on
+    # them, over the capacity that the other wires leave, and is allowed to
+    # end with overflow: it had not ended after 25 minutes with 50 rounds of
+    # maze routing, and the detailed router clears what 5 rounds leave.
+    set changed_nets [eco_changed_nets]
+    set destroyed [eco_destroy_wires $changed_nets]
+    global_route -end_incremental -allow_congestion -congestion_iterations 5 -verbose \
+        -congestion_report_file $::build_dir/15_eco.congestion.rpt
+    set cells [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+    puts "FLOW 15_eco round $round: $added cells added, $resized resized, [llength $changed_nets] nets to route ($destroyed had wires)"
+    eco_write_dict $::build_dir/15_eco.cells [dict create added $added resized $resized nets [llength $changed_nets] cells $cells]
+    write_db $::build_dir/15_eco.groute.odb
+}
+
+# Second session of a round: detailed route of the nets without wires. A pin
+# that lost its access point stops the router (DRT-1231), also on a net that
+# was not touched. Its net then loses its wire too and the session ends with
+# status 2, so that the round routes again in a fresh session.
+proc eco_route_session {output} {
+    read_db $::build_dir/15_eco.groute.odb
+    set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::min_clock_layer-$::max_signal_layer
+
+    set log $::build_dir/15_eco.droute.log
+    utl::teeFileBegin $log
+    set failed [catch {
+        detailed_route -droute_end_iter $::detailed_route_iterations -output_drc $::build_dir/15_eco.drc.rpt -verbose 1
+    } message]
+    utl::teeFileEnd
+    set block [ord::get_db_block]
+    if {$failed} {
+        set channel [open $log]
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+        close $channel
+        if {![llength $pins]} { flow_fail "detailed route stopped: $message" }
+        set nets {}
+        foreach {line pin} $pins {
+            set term [$block findITerm $pin]
+            if {$term eq "NULL"} { set term [$block findITerm [string map {\\ ""} $pin]] }
+            if {$term eq "NULL" || [$term getNet] eq "NULL"} { flow_fail "DRT-1231 names $pin, which is on no net" }
+            lappend nets [$term getNet]
+        }
+        set nets [lsort -unique $nets]
+        eco_destroy_wires $nets
+        write_db $::build_dir/15_eco.groute.odb
+        puts "FLOW 15_eco: DRT-1231 on [llength $nets] nets ([join [lmap net $nets {$net getName}] {, }]), their wires destroyed"
+        exit 2
+    }
+
+    set violations [detailed_route_num_drvs]
+    puts "FLOW 15_eco: $violations routing violations"
+    if {$violations} {
+        write_db $::build_dir/15_eco.failed.odb
+        flow_fail "detailed route left $violations violations (15_eco.failed.odb, 15_eco.drc.rpt)"
+    }
+    write_db $::build_dir/$output.odb
+}

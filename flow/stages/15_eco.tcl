@@ -1,0 +1,71 @@
+# Timing ECO on the routed database: repair on extracted wires, legalise,
+# route the changed nets again, and repeat while a round gains. Each round
+# runs as sessions of its own (see eco.tcl), this one only drives them.
+# A round that can't be routed clean is dropped: the stage then ends on the
+# database that the round started from, and says so in the log.
+
+source [file dirname [info script]]/../lib/route.tcl
+source $block_dir/eco.tcl
+
+file delete $build_dir/15_eco.odb $build_dir/15_eco.failed.odb
+set input 14_droute
+set label 14_droute
+set round_line ""
+set forced ""
+for {set round 1} {1} {incr round} {
+    lassign [eco_session round$round [list eco_repair_session $input $label $round $forced]] status seconds peak
+    if {$status} {
+        if {$forced ne ""} { flow_fail "round $round stopped in its repair session (15_eco.round$round.log)" }
+        set forced "round $round stopped in its repair session (15_eco.round$round.log)"
+        puts "FLOW-MISS 15_eco: $forced; the stage ends on $input"
+        set round_line $forced
+        continue
+    }
+    set minutes [expr {$seconds / 60.0}]
+
+    # figures of the database that the session started from
+    set figures [eco_read_dict $build_dir/$label.figures]
+    if {$round == 1} {
+        puts "FLOW 15_eco round 0: [eco_summary $figures]"
+    } else {
+        puts "FLOW 15_eco round [expr {$round - 1}]: [eco_summary $figures], $round_line"
+    }
+    set decision [eco_read_dict $build_dir/15_eco.decision]
+    if {$decision ne "repair"} {
+        puts "FLOW 15_eco: $decision, no further round"
+        break
+    }
+
+    # detailed route, in a fresh session for each attempt
+    set cells [eco_read_dict $build_dir/15_eco.cells]
+    for {set attempt 1} {1} {incr attempt} {
+        lassign [eco_session route$round.$attempt [list eco_route_session 15_eco.round$round] $eco_route_environment] \
+            status route_seconds route_peak
+        set minutes [expr {$minutes + $route_seconds / 60.0}]
+        set peak [expr {max($peak, $route_peak)}]
+        if {$status == 0} break
+        if {$status != 2} {
+            set forced "round $round stopped in detailed route (15_eco.route$round.$attempt.log)"
+            break
+        }
+        if {$attempt == $eco_route_attempts} {
+            set forced "round $round: DRT-1231 still after $attempt routing attempts"
+            break
+        }
+    }
+    file delete $build_dir/15_eco.groute.odb
+    if {$forced ne ""} {
+        # the next pass of the loop only reports the round's starting database and saves it
+        puts "FLOW-MISS 15_eco: $forced; the round is dropped and the stage ends on $input"
+        set round_line $forced
+        continue
+    }
+    set round_line [format "cells +%d (%d resized), %d nets routed, routing violations 0, %d routing attempts, %.0f min, peak %.1f GB" \
+        [dict get $cells added] [dict get $cells resized] [dict get $cells nets] $attempt $minutes $peak]
+    set input 15_eco.round$round
+    set label 15_eco.round$round
+}
+
+if {![file exists $build_dir/15_eco.odb] || [file size $build_dir/15_eco.odb] == 0} {
+    flow_fail "15_eco.odb was not written"
+}
