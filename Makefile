@@ -233,6 +233,18 @@ rc-correlation-fails:
 	! RC_DB=$(FINAL_DB) RC_SPEF=$(FINAL_SPEF) RC_LAYER_RC=tests/cases/layer_rc_wrong.tcl RC_REPORT=$(BUILD)/rc_correlation_wrong.rpt \
 	    $(OPENROAD) -no_init -exit -threads 2 scripts/rc_correlation.tcl
 
+# Static IR drop of a grid on a placed database, in the flow's own estimate;
+# IR_GRID rebuilds the grid as another variant, IR_ROUTE=1 adds a global route
+IR_DB ?= $(BUILD)/10_dplace.odb
+IR_GRID ?=
+IR_ROUTE ?=
+IR_OUT ?= $(BUILD)/ir$(if $(IR_GRID),_$(IR_GRID))
+.PHONY: ir-map
+ir-map:
+	IR_DB=$(IR_DB) IR_GRID=$(IR_GRID) IR_ROUTE=$(IR_ROUTE) IR_OUT=$(IR_OUT) \
+	    $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/ir_map.tcl 2>&1 | tee $(IR_OUT).log | { grep -E "^(IR|FLOW-FAIL|\[ERROR|Error)" || true; }
+	$(PYTHON_EXE) scripts/ir_picture.py $(IR_OUT) $(IR_OUT)/ir_map.png
+
 # Hand-off: GDS and views of the final database
 FINAL_GDS := $(BUILD)/16_final.gds
 HANDOFF_DIR := $(BUILD)/handoff

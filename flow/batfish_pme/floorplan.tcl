@@ -184,7 +184,12 @@ proc block_macros {} {
 }
 
 # Rails on M1 and M2, straps on M5 to M7, and M8 and M9 for power only
-proc block_power_grid {} {
+# Grid variants, judged on a placed database by scripts/ir_map.tcl: "route1"
+# (runs route-1 to run-3), "dense" (denser M8 and M9, M5 and M7 straps over
+# the SRAMs) and "mesh" (dense without the SRAMs' M7 straps)
+proc block_power_grid {{variant ""}} {
+    if {$variant eq ""} { set variant $::power_grid }
+    if {$variant ni {route1 dense mesh}} { flow_fail "power grid $variant is not route1, dense or mesh" }
     add_global_connection -net VDD -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -pin_pattern {^VSS$} -ground
     global_connect
@@ -196,21 +201,50 @@ proc block_power_grid {} {
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 1.0
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 2.0
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 2.0
+    if {$variant eq "route1"} {
+        add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 2.0
+        add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 2.0
+    } else {
+        # M8 and M9 carry power only: every M9 strap is a block pin, so the top
+        # feeds the block every 10.8 um; 1.0 um between VDD and VSS is the deck's
+        # spacing for wires over 1 um wide
+        add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 2.0
+        add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 2.0
+    }
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
-    # V6 and V8 arrays need a wider cut pitch than pdngen's default to meet the deck's via spacing
+    # Cut pitches for the deck's via spacing, which pdngen's defaults break
     add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-    add_pdn_connect -grid core -layers {M7 M8}
+    if {$variant eq "route1"} {
+        add_pdn_connect -grid core -layers {M7 M8}
+    } else {
+        add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+    }
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
     # SRAM supplies are M4 stripes across the macro: M5 straps over every macro join them
     define_pdn_grid -name macros -macro -cells $::macro_masters -halo {1.0 1.0 1.0 1.0}
-    add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
-    add_pdn_connect -grid macros -layers {M4 M5}
-    add_pdn_connect -grid macros -layers {M5 M6}
+    if {$variant eq "route1"} {
+        add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+        add_pdn_connect -grid macros -layers {M4 M5}
+        add_pdn_connect -grid macros -layers {M5 M6}
+    } else {
+        # M5 straps of each net every 1.344 um join the M4 supply stripes to the
+        # core's M6, and M7 straps every 5.4 um take the current from M6 up to
+        # M8. The macros get no M6 of their own, because M6 is the only
+        # horizontal routing layer over them.
+        add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.552 -pitch 1.344 -offset 0.3
+        if {$variant eq "dense"} {
+            add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.0
+        }
+        add_pdn_connect -grid macros -layers {M4 M5}
+        add_pdn_connect -grid macros -layers {M5 M6}
+        if {$variant eq "dense"} {
+            add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+            add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch 0.078
+        }
+    }
 
     pdngen
 }

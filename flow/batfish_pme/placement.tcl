@@ -63,48 +63,16 @@ proc block_flop_ahead {net} {
 
 # Global placement weighs a port register's one wire to its pin against its
 # many wires into the core, and left 510 of them more than 60 um inside. Every
-# port register farther than port_register_pull from its pin moves along the
-# line to its pin, to port_register_band from the pin. Where that point falls
-# on a macro, its halo or a pin channel, it moves on towards the pin until it
-# is clear of them: route-2 pulled the far port's registers straight in to
-# 45 um, which put them into the far queue's pin channels, and their wires
-# were routed up to 6.7 times their Steiner length round the crowd.
-proc block_port_keepouts {} {
-    set block [ord::get_db_block]
-    set unit [$block getDbUnitsPerMicron]
-    set halo [expr {round($::macro_halo * $unit)}]
-    set boxes {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
-    foreach blockage [$block getBlockages] {
-        set box [$blockage getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    return $boxes
-}
-
-proc block_in_keepout {x y boxes} {
-    foreach box $boxes {
-        lassign $box x_low y_low x_high y_high
-        if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} { return 1 }
-    }
-    return 0
-}
-
+# port register farther than port_register_pull from its pin goes to a point
+# port_register_band inside the pin, straight in from its edge.
 proc block_pull_port_registers {} {
     set block [ord::get_db_block]
     set unit [expr {double([$block getDbUnitsPerMicron])}]
+    set core [$block getCoreArea]
     set pull [expr {$::port_register_pull * $unit}]
     set band [expr {$::port_register_band * $unit}]
-    set step [expr {0.5 * $unit}]
-    set boxes [block_port_keepouts]
 
     set moved 0
-    set kept_out 0
     set worst 0.0
     foreach term [$block getBTerms] {
         if {[lindex [split [$term getName] _] 0] ni $::port_interfaces} continue
@@ -112,8 +80,14 @@ proc block_pull_port_registers {} {
         if {$net eq "NULL"} continue
         set pin [lindex [$term getBPins] 0]
         set box [$pin getBBox]
-        set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-        set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+        # the core edge nearest the pin decides the way in
+        set gaps [list \
+            [expr {abs($pin_x - [$core xMin])}] west [expr {abs([$core xMax] - $pin_x)}] east \
+            [expr {abs($pin_y - [$core yMin])}] south [expr {abs([$core yMax] - $pin_y)}] north]
+        set side [lindex [lsort -real -stride 2 -index 0 $gaps] 1]
 
         if {[$term getIoType] eq "INPUT"} {
             set flops [block_flops_behind $net]
@@ -125,22 +99,18 @@ proc block_pull_port_registers {} {
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$distance <= $pull} continue
             set worst [expr {max($worst, $distance / $unit)}]
-            # the same direction, a shorter way: the Manhattan distance scales with it
-            set target $band
-            set x_new [expr {$pin_x + ($x - $pin_x) * $target / $distance}]
-            set y_new [expr {$pin_y + ($y - $pin_y) * $target / $distance}]
-            if {[block_in_keepout $x_new $y_new $boxes]} { incr kept_out }
-            while {$target > $step && [block_in_keepout $x_new $y_new $boxes]} {
-                set target [expr {$target - $step}]
-                set x_new [expr {$pin_x + ($x - $pin_x) * $target / $distance}]
-                set y_new [expr {$pin_y + ($y - $pin_y) * $target / $distance}]
+            switch $side {
+                west  { set x [expr {$pin_x + $band}]; set y $pin_y }
+                east  { set x [expr {$pin_x - $band}]; set y $pin_y }
+                south { set x $pin_x; set y [expr {$pin_y + $band}] }
+                north { set x $pin_x; set y [expr {$pin_y - $band}] }
             }
-            $flop setLocation [expr {int($x_new)}] [expr {int($y_new)}]
+            $flop setLocation [expr {int($x)}] [expr {int($y)}]
             incr moved
         }
     }
-    puts [format "FLOW place: %d port registers pulled to at most %.0f um from their pins along their way in, %d of them short of a macro or pin channel; farthest was %.1f um" \
-        $moved $::port_register_band $kept_out $worst]
+    puts [format "FLOW place: %d port registers pulled to %.0f um from their pins, farthest was %.1f um" \
+        $moved $::port_register_band $worst]
 }
 
 # Clock gates

@@ -28,6 +28,7 @@ set die_margin 2.16
 set corridor_height 40.0
 set macro_halo 2.16
 set pin_channel 10.8
+set power_grid dense
 set port_column 15.0
 
 # routing layers
@@ -40,7 +41,7 @@ set place_density 0.62
 set timing_driven_place 1
 set routability_driven_place 0
 set port_register_pull 55.0
-set port_register_band 50.0
+set port_register_band 45.0
 set gate_cluster_span 30.0
 set gate_cluster_flops 30
 
