@@ -160,8 +160,17 @@ SRAMs (7,022 um2).
      - 0 (global route, 30 rounds)
      - 0 after 16 iterations; sign-off routing, DRC and LVS pass
      - not recorded
-
+   * - run3
+     - f597ccd, flow of 00fbdee, clean clone, ``make signoff``
+     - repair after the tree: detailed placement failed (DPL-0036) in the far port's column
+     - 105,640 after the tree (23,662 flops)
+     - -148.8 after the tree, before repair (SS)
+     - not recorded
+     - -87.8 at FF before repair
+     - 1,548 (estimate after detailed placement)
+     - not run
+     - 16,844 after the tree
 Each run that decided something has a record beside this table: ``trial-1.rst``,
 ``trial-3.rst`` (which also covers trial-2), ``place-9ae7c17.rst``, ``cts-1.rst`` (runs cts-1
-to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst`` and ``route-2.rst``. From cts-2 on, timing is with propagated clocks at SS for
+to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst`` and ``run3.rst`` (which also holds the power grid trials on its placement). From cts-2 on, timing is with propagated clocks at SS for
 setup and FF for hold; route-1's figures are the sign-off's own, on extracted parasitics.
