@@ -250,12 +250,49 @@ it, so no short row is left without taps.
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 carry the rails. Straps run on M5 (5.4 um pitch), M6 (10.8 um), M7 (21.6 um), M8
-and M9 (21.6 um, 1.6 um wide), and the block's supply pins are the M9 straps. M8 and M9 carry
-power only; signals are routed on M2 to M7. The via arrays between M6 and M7 and between M8
-and M9 use a cut pitch of 0.078 and 0.114 um, because pdngen's default spacing breaks the
-kit's via rules there. Each SRAM has its supplies as M4 stripes across its width, so a macro
-grid puts M5 straps at 2.7 um pitch over every SRAM and connects them to M4 and M6.
+M1 and M2 carry the rails. Straps run on M5 (5.4 um pitch), M6 (10.8 um) and M7 (21.6 um)
+over the whole core, and on M8 and M9 (10.8 um, 2.0 um wide, 1.0 um apart), which carry
+power only; signals are routed on M2 to M7. The block's supply pins are the M9 straps, 22
+per net. Each SRAM has its supplies as M4 stripes across its width. A macro grid over every
+SRAM joins them with M5 straps of each net every 1.344 um to the core's M6, and takes the
+current from M6 up to M8 with M7 straps every 5.4 um. The SRAMs get no M6 of their own,
+because M6 is the only horizontal routing layer over them. The via arrays from M6 to M7 and
+from M7 to M8 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, because pdngen's
+default spacing breaks the kit's via rules there.
+
+The drop budget is 3% of the supply per rail, 21 mV at TT, with the specification's 3 mW
+per SRAM. ``make ir-map`` solves a grid on a placed database with OpenROAD's analyzer, fed
+over the M9 straps as the sign-off feeds it, and reports the voltage at every supply pin.
+The analyzer gives no voltage inside the mesh, so the budget is split where pins show it:
+at the cells' rails and at the SRAMs' M4 pins. On run3's placement (155 mW in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Worst cell rail (VDD)
+     - Cells beside the worst SRAM
+     - Worst SRAM pin (VDD)
+   * - route-1's (M8 and M9 at 21.6 um, SRAMs on M5 straps at 2.7 um)
+     - 33.7 mV at the far port's column
+     - 23.5 to 28.8 mV
+     - 48.1 mV
+   * - M8 and M9 at 10.8 um, SRAM M5 straps at 1.344 um
+     - 25.0 mV at the far port's column
+     - 11.3 to 13.7 mV
+     - 35.2 mV
+   * - the grid above, with the SRAMs' M7 straps
+     - 15.5 mV on the east edge above the far queue
+     - 9.4 to 13.7 mV
+     - 13.5 mV
+
+So the mesh from the M9 pins down to the rails takes at most about 14 mV, and the SRAMs' own
+path from M6 to their pins took 20 to 22 mV until the M7 straps gave it a second way up to
+M8. The far port's column east of the far queue is the weak place of the mesh, because the
+core's M7 straps end short of the core edge there. The SRAMs' M7 straps cost 2.7% of M7's
+routing resources, and the M5 straps 2.0% of M5's, nearly all over the SRAMs. The maps are
+in ``doc/ir_route1_grid.png`` and ``doc/ir_dense_grid.png`` (VDD left, VSS right, blue at no
+drop, red at 21 mV, white above), drawn by ``scripts/ir_picture.py``.
 
 Scan chains
 -----------
@@ -366,6 +403,28 @@ core cycle, so their nets get buffer trees and the shift paths are timed. Note t
 passes no clock through an ICG whose test enable is held at 1, so in ``shift`` the registers
 behind clock gates show as unconstrained in OpenROAD's ``check_setup``; sign-off times them.
 
+ECO on the routed database
+--------------------------
+
+Stage ``15_eco`` repairs what the estimates missed, on the routed wires. Each round starts
+from a routed database, extracts it with the kit's rules, reads the SPEF at both corners and
+repairs slew, capacitance and fanout, then setup at SS and hold at FF with the margins of the
+table below. The new and resized cells are legalised with every other cell locked, the nets
+whose pins or cells changed lose their wires, and they are routed again globally and then in
+detail. A round that gains is followed by another, up to two (``eco_max_rounds``). The stage
+ends on the last database that was routed clean, and logs each round's figures as
+``FLOW 15_eco round N`` lines.
+
+Three tool behaviours shape it. Extraction reorders the wires that it measures (a clean route
+came back with shorts), so every extraction runs on a copy in a session of its own. With a
+routed design, ``repair_timing`` calls the global router for every change, so the repair
+runs with the routed flag off and prices the nets that it changes on the placement estimate;
+the next extraction judges them. The detailed router can stop with DRT-1231 (a pin without
+access point) on a net that the round did not touch; that net then loses its wire too and
+the route runs again, up to three times. A round that still does not route clean is dropped
+and the stage ends on the round's input, with a ``FLOW-MISS`` line that says so. Each step
+runs in a session of its own, because the router alone takes about 20 GB on this block.
+
 Margins per stage
 -----------------
 
@@ -451,6 +510,5 @@ Not done yet
 
 - The post-route ECO stage. The Makefile's stage ``15_eco`` is in place, but its script is
   not written, so run route-2 ran the final stage on the detailed route by hand.
-- A power grid that meets the 3% IR drop. Route-2 kept route-1's grid.
 - Two fits of the layer RC in a row within 2% per layer: route-2's fit moved the
   capacitances by up to 8% (M7) and the trunk clock value from 34.6 to 39.0 ohm/um.
