@@ -224,7 +224,7 @@ stage-margins-fails:
 # per-layer RC fitted to the routed database, written for the flow to read
 FINAL_SPEF := $(BUILD)/16_final.spef
 layer-rc:
-	RC_DB=$(FINAL_DB) RC_SPEF=$(FINAL_SPEF) RC_OUT=flow/$(BLOCK)/layer_rc.tcl $(OPENROAD) -no_init -exit -threads 2 scripts/fit_layer_rc.tcl
+	RC_DB=$(FINAL_DB) RC_SPEF=$(FINAL_SPEF) RC_OUT=flow/$(BLOCK)/layer_rc.tcl RC_RUN=$(RC_RUN) $(OPENROAD) -no_init -exit -threads 2 scripts/fit_layer_rc.tcl
 
 rc-correlation:
 	RC_DB=$(FINAL_DB) RC_SPEF=$(FINAL_SPEF) $(OPENROAD) -no_init -exit -threads 2 scripts/rc_correlation.tcl
