@@ -170,7 +170,27 @@ SRAMs (7,022 um2).
      - 1,548 (estimate after detailed placement)
      - not run
      - 16,844 after the tree
+   * - tree-c1
+     - f597ccd, run3's detailed placement, delay buffers bypassed
+     - clock tree, global route of it (5 rounds, congestion allowed)
+     - 105,378 after the tree
+     - -101.5 after the tree, before repair (SS)
+     - not recorded
+     - -90.2 at FF before repair
+     - about 4,500 (5 rounds)
+     - not run
+     - not recorded
+   * - stall-1
+     - f597ccd, run3's global placement, enable trees on the stall's cone
+     - repair after the tree
+     - not recorded
+     - +6.5 (SS, propagated clocks)
+     - 0
+     - -2.2 at FF
+     - 1,564 (estimate after detailed placement)
+     - not run
+     - not recorded
 Each run that decided something has a record beside this table: ``trial-1.rst``,
 ``trial-3.rst`` (which also covers trial-2), ``place-9ae7c17.rst``, ``cts-1.rst`` (runs cts-1
-to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst`` and ``run3.rst`` (which also holds the power grid trials on its placement). From cts-2 on, timing is with propagated clocks at SS for
+to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement) and ``tree-trials.rst`` (tree-c1 and stall-1). From cts-2 on, timing is with propagated clocks at SS for
 setup and FF for hold; route-1's figures are the sign-off's own, on extracted parasitics.
