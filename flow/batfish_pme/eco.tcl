@@ -1,8 +1,10 @@
 # Batfish-PME timing ECO on the routed database
 
-set eco_max_rounds 2
+# A round takes about 45 minutes on this block (extraction, repair, and the
+# incremental global and detailed route), so make signoff allows one
+set eco_max_rounds 1
 set eco_hold_buffer_percent 10
-set eco_route_attempts 3
+set eco_route_attempts 2
 
 # The router's freed memory stays with the thread arena that held it, and
 # with one arena per thread that came to 15 GB on this block
