@@ -406,25 +406,24 @@ behind clock gates show as unconstrained in OpenROAD's ``check_setup``; sign-off
 ECO on the routed database
 --------------------------
 
-Stage ``15_eco`` repairs what the estimates missed, on the routed wires. Each round starts
-from a routed database, extracts it with the kit's rules, reads the SPEF at both corners and
-repairs slew, capacitance and fanout, then setup at SS and hold at FF with the margins of the
-table below. The new and resized cells are legalised with every other cell locked, the nets
-whose pins or cells changed lose their wires, and they are routed again globally and then in
-detail. A round that gains may be followed by another (``eco_max_rounds``); make signoff allows one,
-because a round takes about 45 minutes. The stage
-ends on the last database that was routed clean, and logs each round's figures as
-``FLOW 15_eco round N`` lines.
+Stage ``15_eco`` repairs what the estimates missed, on the routed wires. Each round starts from
+a routed database, extracts it with the kit's rules, reads the SPEF at both corners and repairs
+slew, capacitance and fanout, then setup at SS and hold at FF with the margins of the table
+below. The new and resized cells are legalised with every other cell locked, the nets whose
+pins or cells changed lose their wires, and they are routed again globally and then in detail.
+A round that gains may be followed by another (``eco_max_rounds``); make signoff allows one,
+because a round takes about 45 minutes. The stage ends on the last database that was routed
+clean, and logs each round's figures as ``FLOW 15_eco round N`` lines.
 
 Three tool behaviours shape it. Extraction reorders the wires that it measures (a clean route
 came back with shorts), so every extraction runs on a copy in a session of its own. With a
-routed design, ``repair_timing`` calls the global router for every change, so the repair
-runs with the routed flag off and prices the nets that it changes on the placement estimate;
-the next extraction judges them. The detailed router can stop with DRT-1231 (a pin without
-access point) on a net that the round did not touch; that net then loses its wire too and
-the route runs again, up to twice (``eco_route_attempts``). A round that still does not route clean is dropped
-and the stage ends on the round's input, with a ``FLOW-MISS`` line that says so. Each step
-runs in a session of its own, because the router alone takes about 20 GB on this block.
+routed design, ``repair_timing`` calls the global router for every change, so the repair runs
+with the routed flag off and prices the nets that it changes on the placement estimate; the
+next extraction judges them. The detailed router can stop with DRT-1231 (a pin without access
+point) on a net that the round did not touch; that net then loses its wire too and the route
+runs again, up to twice (``eco_route_attempts``). A round that still does not route clean is
+dropped and the stage ends on the round's input, with a ``FLOW-MISS`` line that says so. Each
+step runs in a session of its own, because the router alone takes about 20 GB on this block.
 
 Margins per stage
 -----------------
