@@ -7,7 +7,7 @@ one resistance and one capacitance per um, set by ``set_wire_rc``. The routed bl
 on extracted parasitics. Whatever the estimate misses comes out of the margin that the repair
 left, so we fit the estimate's RC to the extraction of a routed database and then measure
 how well it predicts each long net's wire delay. The figures below are from run route-1
-(databases of commit 9a26369), measured with the scripts of commit ``<commit>``.
+(databases of commit 9a26369), measured with the scripts of commit dddda05.
 
 The fit
 -------
