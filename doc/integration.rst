@@ -30,6 +30,51 @@ synchronous to their own clocks and must be driven from registers in that clock'
 traffic continues with the translations the block has. Firmware must then read ``MISS``,
 ``DONE*``, ``FAILED*`` and ``ERROR`` again, since ``ctl_irq`` rises again for whatever is pending.
 
+The block times both resets as ordinary inputs of their clock. ``rst_n`` must arrive within
+0.2 ns after the ``clk`` edge at the pin, and ``reg_rst_n`` within 0.4 ns after the
+``reg_clk`` edge, which a flop beside the block with a short wire meets.
+
+Test
+----
+
+Every flop is a scan flop, stitched into 16 chains by placement, one clock each: chains 0 to
+14 on ``clk`` (1,565 or 1,566 flops each) and chain 15 on ``reg_clk`` (186 flops). Chain
+``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. ``SDFHx1`` stores its scan input and drives
+its inverse, so each chain inverts once per flop, and the tester must expect the pattern it
+shifted in inverted after an odd number of flops. ``scan_en`` selects shift, and
+``test_mode`` opens every clock gate. In functional mode both must be held at 0 and the
+``scan_in`` inputs are ignored. In shift mode every port is timed at 10 ns with 4 ns of input
+and output delay.
+
+Pins and outline
+----------------
+
+The block is an L: a square of 241.9 um with the northeast quarter cut away for the
+management core. The notch must stay free of the block's wiring; the LEF leaves it open.
+Pins sit on the edge of their interface, in port order (each bus from bit 0 upwards):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layers
+   * - host
+     - west, inputs in the lower part and outputs above them
+     - M4, M6
+   * - near tier
+     - south, between the two queues
+     - M3, M5, M7
+   * - far tier
+     - east, below the notch
+     - M4, M6
+   * - control
+     - the notch's west inner edge, upwards from the inner corner
+     - M4, M6
+   * - clocks, resets and test
+     - the notch's south inner edge, next to the inner corner
+     - M5, M7
+
 Host port
 ---------
 
@@ -67,33 +112,49 @@ Firmware
 Power
 -----
 
-The block's static IR-drop budget is 3% of the supply per rail, measured with 3 mW per SRAM at
-full activity. The chip's own grid drop adds to it.
+The block's supplies are ``VDD`` and ``VSS``, and its pins are its M9 straps, 22 per net at a
+10.8 um pitch, 2.0 um wide. The top must feed them along their length from its own M9 or
+above. The block's static IR-drop budget is 3% of the supply per rail, with the
+specification's 3 mW per SRAM; the chip's own grid drop adds to it, so the chip's share is
+what remains of its total budget.
 
-The block's supplies are its M8 and M9 straps, and its pins are the 11 M9 straps of each net.
-On those pins alone the first routed layout drops 6.85% on VDD and 5.66% on VSS at the far
-queue's SRAMs (run route-1), so the block does not yet meet its own share.
+On the placed design of run3, the flow's own analysis of the current grid gives 15.5 mV
+(2.2%) on ``VDD`` and 13.6 mV (1.9%) on ``VSS`` at 155 mW, worst on the east edge above the
+far queue. That is an estimate on a placed database. The sign-off's figure on the routed
+database is given in the README with its run.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final database into ``build/batfish_pme/handoff``:
+``make handoff`` writes the views of the final database into ``build/batfish_pme/handoff``.
+None of them is committed; each rebuilds from the final database.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Note
+     - How it is made and checked
+   * - ``batfish_pme.gds``
+     - streamed from the final database with the kit's cell and SRAM layouts
+       (``make gds``); sign-off's DRC and LVS read it
    * - ``batfish_pme.lef``
-     - abstract with the notch left open, so the management core's corner and the ``ctl_*``
-       pins on its edges stay free
+     - OpenROAD's abstract, with the obstructions over the bounding box redrawn as the L so
+       that the notch stays open; read back in a fresh session, which must find a pin for
+       every port and no obstruction in the notch
    * - ``batfish_pme.v``, ``batfish_pme.pg.v``
-     - netlist, and the same with every cell and supply pin for LVS
+     - the final netlist without fill, tap and other physical cells, and the same with every
+       cell and supply pin for LVS
    * - ``batfish_pme.spef``
-     - extracted with the kit's rules
-   * - ``batfish_pme_SS.lib``, ``batfish_pme_FF.lib``
-     - timing models, each written in a session of its own corner, from the functional SDC
-       without driving cells; the SDC's derates, port delays and loads are not in them, so the
-       chip applies its own
+     - extracted with the kit's rules; it must hold a net for every routed signal net
+   * - ``batfish_pme_SS.lib``, ``batfish_pme_TT.lib``, ``batfish_pme_FF.lib``
+     - timing models of the functional mode, each written in a session of its own with only
+       that corner loaded, so that the fast view keeps the fast delays. The SDC is read
+       without its driving cells, which would otherwise be counted into every arc. Each model
+       is read back by OpenSTA and must have a pin for every port and setup, hold and
+       clock-to-output arcs
    * - ``batfish_pme_func_*.sdc``, ``batfish_pme_shift_*.sdc``
-     - constraints per mode and corner, as the tool wrote them with the tree built
+     - constraints per mode and corner, as the timer wrote them with the trees built
+
+The models carry no derate, port delay or load of the block's SDC, so the chip applies its
+own. The flow library's cell lists (don't-use, clock, hold, tie, tap and filler cells) are
+generated from the installed kit by ``flow/kit/asap7.tcl``, as the flow document describes.
