@@ -190,7 +190,17 @@ SRAMs (7,022 um2).
      - 1,564 (estimate after detailed placement)
      - not run
      - not recorded
+   * - run4
+     - f597ccd, flow of a4cc32a (ECO limit of a374b5d), clean clone, ``make signoff``
+     - detailed route, unfinished at hand-in (65,650 violations after the first pass)
+     - 122,178 (23,662 flops)
+     - +10.4 after the tree; -361.6 at global route (SS)
+     - not recorded
+     - -1.8 at FF after the tree; -222.3 at global route
+     - 275 after 30 rounds of global route
+     - not finished
+     - 18,095 after the tree
 Each run that decided something has a record beside this table: ``trial-1.rst``,
 ``trial-3.rst`` (which also covers trial-2), ``place-9ae7c17.rst``, ``cts-1.rst`` (runs cts-1
-to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement) and ``tree-trials.rst`` (tree-c1 and stall-1). From cts-2 on, timing is with propagated clocks at SS for
+to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement) ``tree-trials.rst`` (tree-c1 and stall-1) and ``run4.rst``. From cts-2 on, timing is with propagated clocks at SS for
 setup and FF for hold; route-1's figures are the sign-off's own, on extracted parasitics.
