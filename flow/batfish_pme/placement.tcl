@@ -241,3 +241,179 @@ proc block_split_clock_gates {} {
     puts [format "FLOW place: %d clock gates at their flops, %d of them split into %d more copies" \
         [llength $gates] $split $clones]
 }
+
+# Enable trees
+
+# Macros with their halos and the pin channels, which a placed buffer must avoid
+proc block_keepouts {} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set halo [expr {round($::macro_halo * $unit)}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+}
+
+proc block_in_keepout {x y boxes} {
+    foreach box $boxes {
+        lassign $box x_low y_low x_high y_high
+        if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} { return 1 }
+    }
+    return 0
+}
+
+# Split pins ({term x y}) in halves across their wider side until every group
+# has at most stall_tree_pins pins within span (half perimeter)
+proc block_split_pins {points span} {
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= $::stall_tree_pins && $width + $height <= $span} { return [list $points] }
+
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    concat [block_split_pins [lrange $sorted 0 [expr {$half - 1}]] $span] \
+        [block_split_pins [lrange $sorted $half end] $span]
+}
+
+# A planned buffer tree on one net. Its loads are split into groups, each
+# group gets a buffer at its centroid, and the buffers are grouped again by
+# count alone, until one group is left for the net's own driver. A centroid
+# on a macro, halo or pin channel takes the place of the group's nearest pin
+# instead.
+proc block_buffer_tree {net prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::stall_tree_buffer]
+    set boxes [block_keepouts]
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} { lappend loads $term }
+    }
+
+    set span [expr {$::stall_tree_span * [$block getDbUnitsPerMicron]}]
+    set counts {}
+    while {1} {
+        set points [lmap term $loads { list $term {*}[block_term_center $term] }]
+        set groups [block_split_pins $points $span]
+        if {[llength $groups] == 1} break
+
+        set level [expr {[llength $counts] + 1}]
+        set count 0
+        set loads {}
+        foreach group $groups {
+            if {[llength $group] == 1} {
+                lappend loads [lindex $group 0 0]
+                continue
+            }
+            set x [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / [llength $group]}]
+            if {[block_in_keepout $x $y $boxes]} {
+                set distances [lmap point $group {
+                    list [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}] {*}[lrange $point 1 2]
+                }]
+                lassign [lindex [lsort -integer -index 0 $distances] 0] -> x y
+            }
+
+            set name ${prefix}_${level}_$count
+            set buffer [odb::dbInst_create $block $master $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            foreach point $group {
+                set term [lindex $point 0]
+                $term disconnect
+                odb::dbITerm_connect $term $output
+            }
+            odb::dbITerm_connect [$buffer findITerm A] $net
+            odb::dbITerm_connect [$buffer findITerm Y] $output
+            $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+            $buffer setPlacementStatus PLACED
+            lappend loads [$buffer findITerm A]
+            incr count
+        }
+        lappend counts $count
+        set span [expr {[[$block getDieArea] dx] + [[$block getDieArea] dy]}]
+    }
+    return $counts
+}
+
+# The copier stall (the copy read tracker's hazard) reaches the enables of
+# the queues' slice gates and the pipeline's stage gates through a few levels
+# of logic. An enable is timed to its gate's clock pin, about 130 ps ahead of
+# the gate's flops, and each cloned gate's enable net spans its datapath, so
+# every enable net in the stall's cone gets a planned tree. Global placement's
+# buffers on these nets go first, so that each tree starts at its logic driver.
+proc block_stall_trees {} {
+    set block [ord::get_db_block]
+
+    # enable nets in the cone, which ends at flops and macros
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[string match $::stall_source [$inst getName]] && [[$inst getMaster] isSequential]} {
+            lappend nets [block_output_net $inst]
+        }
+    }
+    set seen {}
+    set enables {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            if {[string match ICG* [$master getName]]} {
+                if {[[$term getMTerm] getName] eq "ENA" && [$net getName] ni $enables} { lappend enables [$net getName] }
+            } elseif {![$master isSequential] && ![$master isBlock]} {
+                lappend nets [block_output_net $inst]
+            }
+        }
+    }
+
+    # back to the logic driver
+    set roots {}
+    foreach name $enables {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        while {1} {
+            set driver "NULL"
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} { set driver [$term getInst] }
+            }
+            if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+            set input [[$driver findITerm A] getNet]
+            foreach term [$net getITerms] {
+                if {[$term isInputSignal]} {
+                    $term disconnect
+                    odb::dbITerm_connect $term $input
+                }
+            }
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            set net $input
+        }
+        if {[$net getName] ni $roots} { lappend roots [$net getName] }
+    }
+
+    set buffers 0
+    set index 0
+    foreach name $roots {
+        set net [$block findNet $name]
+        set fanout [llength [$net getITerms]]
+        set counts [block_buffer_tree $net stall_tree_$index]
+        incr buffers [tcl::mathop::+ 0 {*}$counts]
+        puts [format "FLOW place: stall tree %d on %s, %d pins, %s buffers by level" \
+            $index $name [expr {$fanout - 1}] [expr {[llength $counts] ? [join $counts /] : "no"}]]
+        incr index
+    }
+    puts "FLOW place: [llength $enables] gate enable nets behind the copier stall, $buffers tree buffers"
+}

@@ -44,6 +44,10 @@ set port_register_pull 55.0
 set port_register_band 45.0
 set gate_cluster_span 30.0
 set gate_cluster_flops 30
+set stall_source u_copy_reads.*
+set stall_tree_pins 12
+set stall_tree_span 30.0
+set stall_tree_buffer BUFx4_ASAP7_75t_L
 
 # repair
 set setup_margin 20

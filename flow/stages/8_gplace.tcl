@@ -16,6 +16,7 @@ if {$routability_driven_place} { lappend arguments -routability_driven }
 global_placement {*}$arguments
 block_pull_port_registers
 block_split_clock_gates
+block_stall_trees
 
 # chains follow the placement, so they are stitched once cells have a place
 flow_stitch_scan $scan_chains
