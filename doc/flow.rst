@@ -311,17 +311,32 @@ Placement and repair
 --------------------
 
 Every switching port gets a ``BUFx2`` of its own before global placement, which runs timing
-driven at SS with the real 1,176 ps clock and a target density of 0.62. Global placement
-weighs a port register's one wire to its pin against its many wires into the core, and left
-510 of them more than 60 um inside in route-1. So every port register more than 55 um from
-its pin then moves to 45 um inside it, straight in from its edge, and detailed placement
-legalizes it. Pulling them to 20 um instead crowded the edges: the congestion estimate rose
-from 74 to 1,327 overflows. Its routability mode
+driven at SS with the real 1,176 ps clock and a target density of 0.62. Its routability mode
 is off: on the first full netlist it ran five rounds of cell inflation, could not lower the
 estimated congestion (1.16 to 1.14), reverted each time and doubled the stage's run time.
-Repair then spreads the tie cells, fixes slew, capacitance and fanout with 20% margin on
-the limits, and repairs setup with the 20 ps margin below, using LVT and SLVT sizes. Detailed placement legalizes, and a
-global route (ten rounds at most) gives the overflow of each layer as a congestion estimate.
+
+Global placement weighs a port register's one wire to its pin against its many wires into
+the core, and left 510 of them more than 60 um inside in route-1. So every port register more
+than 55 um from its pin then moves to 45 um inside it, straight in from its edge, and
+detailed placement legalizes it. Pulling them to 20 um instead crowded the edges: the
+congestion estimate rose from 74 to 1,327 overflows. Stopping them short of the far queue
+packed the far port's column to 71% and legalization failed after hold repair (run3). The
+straight pull stacks the registers of one edge into a line of full rows 45 um inside it,
+which the placed picture of run4 shows.
+
+The copier stall reaches the enables of ten gate enable nets (the queues' slice gates, the
+pipeline's stage gates and the host replay gates), and each enable is timed to its gate's
+clock pin, ahead of the gate's flops. After global placement, each of these nets loses the
+placer's buffers and gets a planned tree instead: its loads are split in halves until a group
+holds at most 12 pins within 30 um, each group gets a ``BUFx4`` at its centroid (or at its
+nearest pin where the centroid falls on a macro, halo or pin channel), and the buffers are
+grouped again by count up to the logic driver. Trial stall-1 took the stall's worst path
+after repair from +22.2 to +40.3 ps on the estimate; no routed run has used the trees yet.
+
+Repair then spreads the tie cells, fixes slew, capacitance and fanout with 20% margin on the
+limits, and repairs setup with the 20 ps margin below, using LVT and SLVT sizes. Detailed
+placement legalizes, and a global route (ten rounds at most) gives the overflow of each layer
+as a congestion estimate.
 
 Clock trees
 -----------
