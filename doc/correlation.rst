@@ -201,6 +201,25 @@ only, so those nets' driver waveforms, and their wire delays on both sides, are 
 Their ratio of estimate to extraction hardly depends on the driver, since the arc delay
 follows the Elmore constant.
 
+Results on route-2
+------------------
+
+Route-2 (flow of 33d9e7a) read the fitted file of route-1 in every stage, and its own final
+database was fitted again (commit 5fe5a8f). The resistances moved by at most 0.1% per layer,
+the capacitances by up to 8% (M7), and the trunk clock value from 34.6 to 39.0 ohm/um, so two
+fits in a row do not yet agree within 2%. On its 17,509 nets over 20 um the error at the far
+sink was 34.3% in the median and 85.6% at the 95th percentile (signal nets 33.4% and 85.9%,
+clock nets 50.8% and 82.5%). The routed length was 1.03 times the Steiner length in the
+median and 2.50 times at the 95th percentile, so the picture of route-1 holds: a spread from
+net to net, mostly detours.
+
+Stage margins on route-2, from the tree's repair to the final database without an ECO: 1,979
+endpoints that met timing after the tree miss by more than 20 ps, with a median loss of 1.5
+ps, a 95th percentile of 159.8 ps and a worst of 605.8 ps.
+
+No later run reached a routed database in this revision (run4 was in detailed routing at
+hand-in), so the record has no figures from a final database of the current flow.
+
 What limits the estimate
 ------------------------
 
