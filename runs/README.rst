@@ -192,7 +192,7 @@ SRAMs (7,022 um2).
      - not recorded
    * - run4
      - f597ccd, flow of a4cc32a (ECO limit of a374b5d), clean clone, ``make signoff``
-     - detailed route, unfinished at hand-in (65,650 violations after the first pass)
+     - detailed route, unfinished at hand-in (13,271 violations after the third pass)
      - 122,178 (23,662 flops)
      - +10.4 after the tree; -361.6 at global route (SS)
      - not recorded
@@ -200,6 +200,16 @@ SRAMs (7,022 um2).
      - 275 after 30 rounds of global route
      - not finished
      - 18,095 after the tree
+   * - ci-e02d36a
+     - f597ccd, clean clone of e02d36a, CI's own steps (5 of 5 passed, 35 minutes beside run4)
+     - global placement with the stall's enable trees, stitched chains
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
 Each run that decided something has a record beside this table: ``trial-1.rst``,
 ``trial-3.rst`` (which also covers trial-2), ``place-9ae7c17.rst``, ``cts-1.rst`` (runs cts-1
 to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement) ``tree-trials.rst`` (tree-c1 and stall-1) and ``run4.rst``. From cts-2 on, timing is with propagated clocks at SS for

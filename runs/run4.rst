@@ -62,8 +62,8 @@ Stage by stage
      - 122,178
      -
      -
-     - 65,650 violations after the first pass (35 minutes), 23.5 GB
-     - still running at hand-in
+     - 65,650, 15,566 and 13,271 violations after its first three passes, 23.5 GB
+     - 110 minutes to the end of the third pass; still running at hand-in
 
 What the run shows
 ------------------
@@ -73,8 +73,9 @@ with no overflow in 24 minutes; run4 needed 80 minutes and left 275 overflows, s
 (at most 2 in any cell), nearly half of them on M6. The congestion estimate after detailed
 placement had already risen from 316 to 1,025, with most of it over the far queue's SRAMs
 at x = 160 to 200 um, where the new M5 and M7 straps stand. The detailed router's first
-pass then left 65,650 violations (route-2's whole route took 61 minutes), and each of its
-next passes takes about half an hour, so the route did not end within the session.
+pass left 65,650 violations after 35 minutes (route-2's whole route took 61 minutes), the
+second 15,566 and the third 13,271, each after about half an hour, so the route did not end
+within the session.
 
 Global-route timing is worse than route-2's: -361.6 ps of setup against -278.5 ps, and
 -222.3 ps of hold at FF against -107.4 ps. The repair after the tree put in 15,934 hold

@@ -18,8 +18,8 @@ still route-1's.
 
 The block is **not signed off**, and release 1.0 is not made. Run run4, `make signoff` from
 a clean checkout with the new power grid and the ECO stage, was still in detailed routing
-at hand-in: the first pass left 65,650 violations and each further pass takes about half an
-hour. So this revision has no sign-off verdict, and the routed figures below are route-2's,
+at hand-in: its first three passes left 65,650, 15,566 and 13,271 violations, each after
+about half an hour. So this revision has no sign-off verdict, and the routed figures below are route-2's,
 the last routed run (on route-1's grid, with no ECO). Each miss stands in `signoff/pending`
 with its figure.
 
@@ -88,7 +88,8 @@ Open, by class (figures in `signoff/pending`):
   figures above). Trial tree-c1 traced the late clock tail to four gate-tree nets that the
   router detours round the far corner.
 - The copier stall's enable trees (trial stall-1) close the stall's paths by 40 ps on the
-  estimate, against 22 ps without them, and are not in the flow yet.
+  estimate, against 22 ps without them. The flow has them from commit d431d9e on, after
+  run4's commit, so no routed run has used them yet.
 - The far corner itself: the far pins that face the far queue have no room within 60 um but
   the queue's pin channels and the 13 um port column (runs route-2 and run3).
 
