@@ -116,6 +116,7 @@ model` also needs Rumur (Debian package `rumur`).
 | `make scan-shift` | Icarus shift through all 16 chains of a netlist |
 | `make four-state` | Icarus run from all-X registers: no control output unknown after reset |
 | `make port-registers`, `make clock-trees`, `make stage-margins`, `make rc-correlation` | the project's own layout checks; each has a `-fails` target that shows it failing on a bad input |
+| `make ir-map` | static IR drop of a grid on a placed database, in the flow's own estimate, with a map (`IR_GRID` rebuilds the grid as another variant) |
 | `make model` | the Murphi models (about 7 minutes) |
 
 `build/` may be a link to a cache folder; every stage reruns when the content of its inputs
