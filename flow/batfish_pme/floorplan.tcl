@@ -53,6 +53,25 @@ proc block_geometry {} {
 }
 
 # Pins by interface
+# A tier port's pins in the order the data flows. The write channel's data
+# comes out of the tier's queue SRAMs, so it goes first, next to the queue
+# (the bottom of the east edge, behind the far queue; the west end of the
+# near span, beside the near queue). The read channel's data goes into the
+# core, so it goes last: on the east edge that puts it above the far queue,
+# facing the macro-free corridor, where its 512 wires can run west on M2 to
+# M6 instead of crossing the queue on M6 alone.
+proc tier_port_order {tier} {
+    set order {}
+    foreach channel {w aw b ar r} {
+        set order [concat $order [flow_ports ${tier}_${channel}*]]
+    }
+    set all [flow_ports ${tier}_*]
+    if {[llength $order] != [llength $all] || [llength [lsort -unique $order]] != [llength $all]} {
+        flow_fail "$tier port: [llength $all] ports, [llength [lsort -unique $order]] in the channel order"
+    }
+    return $order
+}
+
 proc block_pins {} {
     lassign [block_geometry] x0 y0 side half m
     set die [expr {$side + 2 * $m}]
@@ -70,10 +89,10 @@ proc block_pins {} {
     # global routing east of the queue.
     set near_west [expr {$m + $::port_column + [pairs_width [near_low_macros]] + 2 * $::macro_halo + 2.0}]
     set near_east [expr {$m + $side - $::port_column - [pairs_width [far_low_macros]] - 2 * $::macro_halo - 2.0}]
-    flow_place_pins [flow_ports near_*] south 0 $near_west $near_east {M3 M5 M7}
+    flow_place_pins [tier_port_order near] south 0 $near_west $near_east {M3 M5 M7}
 
     # far tier on the east edge below the notch, on both horizontal layers
-    flow_place_pins [flow_ports far_*] east $die $m [expr {$inner - $m}] {M4 M6}
+    flow_place_pins [tier_port_order far] east $die $m [expr {$inner - $m}] {M4 M6}
 
     # control port on the notch's west inner edge, from the inner corner up
     set ctl [flow_ports ctl_*]
@@ -186,10 +205,11 @@ proc block_macros {} {
 # Rails on M1 and M2, straps on M5 to M7, and M8 and M9 for power only
 # Grid variants, judged on a placed database by scripts/ir_map.tcl: "route1"
 # (runs route-1 to run-3), "dense" (denser M8 and M9, M5 and M7 straps over
-# the SRAMs) and "mesh" (dense without the SRAMs' M7 straps)
+# the SRAMs; run4), "mesh" (dense without the SRAMs' M7 straps) and "sram_m7"
+# (dense with route1's M5 straps over the SRAMs)
 proc block_power_grid {{variant ""}} {
     if {$variant eq ""} { set variant $::power_grid }
-    if {$variant ni {route1 dense mesh}} { flow_fail "power grid $variant is not route1, dense or mesh" }
+    if {$variant ni {route1 dense mesh sram_m7}} { flow_fail "power grid $variant is not route1, dense, mesh or sram_m7" }
     add_global_connection -net VDD -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -pin_pattern {^VSS$} -ground
     global_connect
@@ -234,13 +254,20 @@ proc block_power_grid {{variant ""}} {
         # core's M6, and M7 straps every 5.4 um take the current from M6 up to
         # M8. The macros get no M6 of their own, because M6 is the only
         # horizontal routing layer over them.
-        add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.552 -pitch 1.344 -offset 0.3
-        if {$variant eq "dense"} {
+        # sram_m7 keeps route1's M5 straps (a pair every 2.7 um): with the M7
+        # straps, the denser M5 lowered the drop by 0.1 mV and took a fifth of
+        # the grid's cost in global routing (trial grid-2)
+        if {$variant eq "sram_m7"} {
+            add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+        } else {
+            add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.552 -pitch 1.344 -offset 0.3
+        }
+        if {$variant in {dense sram_m7}} {
             add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.0
         }
         add_pdn_connect -grid macros -layers {M4 M5}
         add_pdn_connect -grid macros -layers {M5 M6}
-        if {$variant eq "dense"} {
+        if {$variant in {dense sram_m7}} {
             add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
             add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch 0.078
         }

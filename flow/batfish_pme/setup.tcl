@@ -28,7 +28,7 @@ set die_margin 2.16
 set corridor_height 40.0
 set macro_halo 2.16
 set pin_channel 10.8
-set power_grid dense
+set power_grid sram_m7
 set port_column 15.0
 
 # routing layers
