@@ -217,6 +217,14 @@ Pins
 
 Pins are spread evenly over their piece of edge, alternate between the two layers and are
 snapped to the tracks; the script stops if pins on one layer come closer than two tracks.
+Host, control and test pins follow port order. Each tier's pins follow its data flow: the
+write channel first (from the south end of the east edge, from the west end of the near
+span), then ``aw``, ``b``, ``ar``, and the read channel last. Write data comes out of the
+tier's queue and read data goes into the core, so the far read data now faces the corridor
+above the far queue. Until commit 54b1fe9 the pins were in name order, which put the 512 far
+read-data pins behind the far queue: every one of those wires crossed the queue on M6, the
+only horizontal layer over its SRAMs, and that was the largest share of run4's congestion
+(trial grid-2).
 
 Macros
 ~~~~~~
@@ -254,8 +262,11 @@ M1 and M2 carry the rails. Straps run on M5 (5.4 um pitch), M6 (10.8 um) and M7 
 over the whole core, and on M8 and M9 (10.8 um, 2.0 um wide, 1.0 um apart), which carry
 power only; signals are routed on M2 to M7. The block's supply pins are the M9 straps, 22
 per net. Each SRAM has its supplies as M4 stripes across its width. A macro grid over every
-SRAM joins them with M5 straps of each net every 1.344 um to the core's M6, and takes the
-current from M6 up to M8 with M7 straps every 5.4 um. The SRAMs get no M6 of their own,
+SRAM joins them with M5 straps (a VDD and VSS pair every 2.7 um) to the core's M6, and takes
+the current from M6 up to M8 with M7 straps every 5.4 um. Run4 had the M5 straps every
+1.344 um; trial grid-2 found that, beside the M7 straps, they lowered the drop by 0.12 mV and
+cost 180 of the congestion estimate's overflows, so the flow builds the wider pitch
+(variant ``sram_m7``). The SRAMs get no M6 of their own,
 because M6 is the only horizontal routing layer over them. The via arrays from M6 to M7 and
 from M7 to M8 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, because pdngen's
 default spacing breaks the kit's via rules there.
@@ -292,7 +303,10 @@ M8. The far port's column east of the far queue is the weak place of the mesh, b
 core's M7 straps end short of the core edge there. The SRAMs' M7 straps cost 2.7% of M7's
 routing resources, and the M5 straps 2.0% of M5's, nearly all over the SRAMs. The maps are
 in ``doc/ir_route1_grid.png`` and ``doc/ir_dense_grid.png`` (VDD left, VSS right, blue at no
-drop, red at 21 mV, white above), drawn by ``scripts/ir_picture.py``.
+drop, red at 21 mV, white above), drawn by ``scripts/ir_picture.py``. On run4's placement the
+flow's grid (``sram_m7``) reads 15.50 mV on VDD and 13.52 mV on VSS
+(``doc/ir_sram_m7_grid.png``, trial grid-2). These are the flow's estimates; the sign-off
+figure needs a routed run.
 
 Scan chains
 -----------

@@ -51,7 +51,13 @@ Pins and outline
 
 The block is an L: a square of 241.9 um with the northeast quarter cut away for the
 management core. The notch must stay free of the block's wiring; the LEF leaves it open.
-Pins sit on the edge of their interface, in port order (each bus from bit 0 upwards):
+Pins sit on the edge of their interface. The host, control, clock and test pins are in port
+order (each bus from bit 0 upwards). Each tier port's pins are in data-flow order: the write
+channel (``w``) first, then ``aw``, ``b``, ``ar`` and the read channel (``r``) last, each in port
+order within it, so the write data sits next to the tier's queue, which it comes out of
+(the bottom of the east edge for the far tier, the west end of the south span for the near
+tier), and the read data, which goes into the core, at the other end (for the far tier, above
+the far queue, facing the corridor):
 
 .. list-table::
    :header-rows: 1
