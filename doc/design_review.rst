@@ -78,11 +78,15 @@ exist yet is marked open.
      - serious
      - About 1,150 far-tier wires cross the leg below the notch on layers with too little
        east-west capacity.
-     - A macro-free corridor about 40 um tall on M4 and M6, with the register slice at the
+     - A macro-free corridor at least 40 um tall on M4 and M6, with the register slice at the
        corner; M5 and M7 take the north-south runs.
-     - runs trial-3 and place-9ae7c17: the corridor stays clear; the near pins left the
-       south edge under the near queue, which took the placement estimate from 944 to 74
-       overflow, and global routing after the clock tree ends with none (run route-1)
+     - runs trial-3 and place-9ae7c17: the corridor is 51 um and stays clear, and moving the
+       near pins from under the near queue to between the queues took the placement
+       estimate from 944 to 74 overflows. Global routing after the tree ended with no
+       overflow in route-1 and route-2, but left 275 in run4 on the redesigned power grid.
+       Trial grid-2 traced a third of run4's congestion estimate to the grid, and found the
+       far read-data pins behind the far queue among the overflowing nets; commit 54b1fe9
+       moves them to face the corridor, which no routed run has judged yet (open)
    * - DR-10
      - serious
      - A table entry is held for the round trip plus the copier's own stages, so a table of
@@ -98,9 +102,10 @@ exist yet is marked open.
        M4 pins on the wrong edge.
      - Facing pairs (R0 beside MY) around shared pin channels, never rotated by 90 degrees,
        held by the CI floorplan check.
-     - floorplan check in CI (``make floorplan-check-fails`` shows it rejecting a turned
-       SRAM); soft placement blockages keep logic out of the pin channels, and global
-       routing ends with no overflow (run route-1)
+     - floorplan check in CI (runs ci-4712d81 and ci-e02d36a) and on route-1's final
+       database; ``make floorplan-check-fails`` shows it rejecting a turned SRAM. Soft
+       placement blockages keep logic out of the pin channels (run place-9ae7c17), and
+       global routing ended with no overflow in route-1 and route-2
    * - DR-12
      - serious
      - Gated output registers on a long clock tree leave no room in the far outputs' 491 ps.
@@ -108,20 +113,25 @@ exist yet is marked open.
        the mean clock arrival at the registers and checks the skew of port registers
        against that mean, so the early branch was dropped and the tree is balanced instead
        (gated subtrees delayed to the ungated flops' mean).
-     - runs cts-3 and route-1: port output slack at SS with propagated clocks; the sign-off's
-       port skew item
+     - run cts-3 met setup at SS with propagated clocks after the tree's repair, but
+       route-1's sign-off failed its port skew item (78.0 ps against 58.8 ps, 102 of 7,226
+       port registers) and missed output setup by 43.1 ps, both worst at
+       ``u_pipeline.s3_data_q[39]``, a gated flop that drives ``scan_out[1]``. Route-2's
+       sign-off run ended before that group (open)
    * - DR-13
      - minor
      - About 1,900 SRAM inputs need hold cells at FF that the area estimate left out.
      - Hold cells are in the area estimate; the derate direction at FF is stated in the
        constraints.
      - run cts-3: 12,758 hold buffers for 6,262 endpoints, about 950 of them SRAM inputs
-       and 2,600 port input registers; the cell count passes the 100,000 ceiling (open)
+       and 2,600 port input registers. Route-2 put in 11,781 (1,368 at SRAM inputs) and run4
+       15,934 (1,729), and the cells after repair stood at 117,931 and 122,178 against the
+       planned 100,000 (open)
    * - DR-14
      - minor
      - A rectangle with the notch blocked reads the wrong utilization.
      - The 52% is measured on the L-shaped core in every case.
-     - floorplan check in CI
+     - floorplan check in CI; 52.1% on the L in runs place-9ae7c17, route-1 and run4
    * - DR-15
      - minor
      - The copy read tracker had 64 entries for a copier table of ``COPY_OUTSTANDING`` plus
@@ -129,9 +139,10 @@ exist yet is marked open.
        the mask net, where the RTL equivalence check cannot pair them.
      - The tracker has one entry for each copier table entry, sized from the same sum as the
        table of DR-10.
-     - sign-off rtl and equiv checks on the synthesized netlist: 23,811 of 23,811 registers
-       and 3,070 SRAM inputs proved, none without a partner; bench, coverage and mutants
-       unchanged
+     - sign-off rtl and equiv checks on the synthesized netlist of commit f597ccd: 23,811 of
+       23,811 registers and 3,070 SRAM inputs proved, none without a partner; bench,
+       coverage and mutants unchanged. Run copy-rate gave the same rates with the sized
+       tracker, and route-2's sign-off passed its equivalence group
    * - SR-1
      - serious
      - Switching a page took a refill and a migration end as two commands with host traffic

@@ -430,11 +430,11 @@ gets SLVERR and is ignored without setting ``COMMAND_REFUSED``. Any other ``CMD_
 gets OKAY, and a command that the table below refuses sets ``COMMAND_REFUSED`` instead of
 acting. ``CMD_OP`` reads as zero. The engine copies the ``CMD_*`` registers when it takes the
 command, so firmware may write them again while ``BUSY`` is set. ``BUSY`` is set from the
-write's response on (the engine may take the command before that response), the engine stops taking new host requests into
-the lookup, waits until every request already past the lookup has entered its write queues or
-has been sent to a tier, applies the command in that gap, and restarts. ``BUSY`` clears when
-the command is complete. Each command acts between two host requests in lookup order: a
-request sees either none or all of it.
+write's response on (the engine may take the command before that response). The engine stops
+taking new host requests into the lookup, waits until every request already past the lookup
+has entered its write queues or has been sent to a tier, applies the command in that gap, and
+restarts. ``BUSY`` clears when the command is complete. Each command acts between two host
+requests in lookup order: a request sees either none or all of it.
 
 .. list-table::
    :header-rows: 1

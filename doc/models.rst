@@ -1,5 +1,5 @@
-Protocol models
-===============
+Batfish-PME protocol models
+===========================
 
 The ordering rules of the page migration were model-checked before the RTL of
 ``mirror``, ``copier`` and ``write_queue``. Two Murphi models sit in
@@ -115,8 +115,8 @@ error checks, which are message-level and stay there.
 The offset run adds a ghost age per line and nine covers, one for each cycle
 offset from -4 to +4 between the stage 3 match of a host write to L and the pick
 of L. Every cover is hit (between 132,192 and 809,004 times), and the copier
-enqueue check holds in all of them, so the case of Design review DR-1 holds at
-every offset.
+enqueue check holds in all of them, so the case of DR-1 (Batfish-PME design
+review) holds at every offset.
 
 Deadlock
 --------
@@ -131,9 +131,10 @@ whose every rule leads back to itself.
 Results
 -------
 
-Measured with ``make -C model/murphi`` on the 15-core build machine with 4
-verifier threads, while other jobs kept its load between 5 and 10. Times are the
-range over two or three runs of the same model.
+Measured with ``make -C model/murphi`` on the models of commit aacfd84, which
+have not changed since, on the 15-core build machine with 4 verifier threads,
+while other jobs kept its load between 5 and 10. Times are the range over two or
+three runs of the same model.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -296,7 +297,9 @@ Decisions
 ---------
 
 The plan left the following open, and the models fix them. They are part of the
-specification.
+specification. The RTL relaxes two of them, the entry into both queues in one
+cycle and the written-bit read in the pick cycle, as described under Where the
+RTL differs from the models.
 
 * A host write is accepted when it enters its queues. For a migrating page it
   enters both queues in the same cycle, and stalls in stage 4 until both have

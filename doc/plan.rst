@@ -7,14 +7,16 @@ tier and a denser, slower far tier. Every host request is translated from a host
 tier and a frame and sent to that tier. Firmware moves a page between the tiers while the host
 keeps using it: during the move host writes go to both tiers, host reads go to the source
 tier until the line has been copied, and a copier streams the remaining lines from source to
-destination. The block is one flat level on ASAP7, closed at 850 MHz at SS (0.63 V, 100 C).
+destination. The block is one flat level on ASAP7, built for 850 MHz at SS (0.63 V, 100 C).
 
 The ports, registers and every outcome that a testbench checks are in the interface
 specification (Batfish-PME interface). This document describes how the block does it, and
 derives the main sizes and margins.
 
 The RTL is frozen at commit 0857089. A later RTL change needs a reason from a report, a
-review finding or a failing test, and its commit names it.
+review finding or a failing test, and its commit names it. One change has been made since:
+commit f597ccd sizes the copy read tracker from the copier's table (Batfish-PME design
+review, DR-15), and every run from route-2 on uses it.
 
 Names
 -----
@@ -212,18 +214,24 @@ Each reset is synchronous to its own clock. ``rst_n`` is the reset of the expand
 datapath, so the CXL transaction layer and both memory controllers are reset with it and
 transactions in flight are discarded on both sides. Miss, page-done, failure and error state
 live in the ``clk`` domain as levels, so a register reset loses none of them and ``ctl_irq``
-rises again after it. The interface specification gives what each reset leaves behind.
+rises again after it. The interface specification gives what each reset leaves behind
+(Batfish-PME interface, Resets).
 
 Every flop is a scan flop (``SDFHx1``, which has only QN) in 16 chains, one clock per chain,
 ordered by placement. The scan ports stand in the RTL with ``scan_out`` tied low, and the
 flow stitches the chains after placement. Because a chain never mixes clocks, ``clk`` gets 15
-chains of 1,580 or 1,581 flops and ``reg_clk`` one chain of its 186 flops. In ``shift`` both
-clock ports run at 10 ns and ``scan_en`` and ``test_mode`` are held by case analysis.
+chains and ``reg_clk`` one chain of its 186 flops. With the 23,662 flops of the current RTL
+(runs route-2 to run4) the ``clk`` chains hold 1,565 or 1,566 flops each; the frozen RTL had
+23,896 flops and chains of 1,580 or 1,581 (run place-9ae7c17). In ``shift`` both clock ports
+run at 10 ns and ``scan_en`` and ``test_mode`` are held by case analysis.
 
 Each clock port gets one balanced tree. The SRAMs hang on the ``clk`` tree behind a buffer
 each, the subtrees behind clock gates are delayed to the mean latency of the ungated flops,
 and the ``reg_clk`` tree is delayed at its root to the same mean, so that the two clocks
-meet on the shared edge with no skew between them beyond the tree's own.
+meet on the shared edge with no skew between them beyond the tree's own. On route-1's
+extracted wires the two means were 9.7 ps apart. The ``clk`` tree itself is not yet balanced
+well enough: route-2 read 460.7 ps of insertion and 178.9 ps of flop skew at SS, against the
+flow's limits of 400 ps and 80 ps (Batfish-PME flow, Own checks).
 
 Floorplan
 ---------
@@ -248,27 +256,39 @@ box. The data flow sets the rest.
      -
    * - South edge
      - Near queue SRAMs in facing pairs, pin edges toward the logic
-     - ``near_*``
+     - ``near_*`` between the two queues
    * - Southeast leg
      - Far queue SRAMs along the east edge
      - ``far_*`` on the east edge below the notch
+   * - Notch's south inner edge
+     -
+     - clocks, resets, ``test_mode``, ``scan_*``, next to the inner corner
 
-Each tier port has about 1,120 pins. The far port gets only the east edge below the notch,
-so its pins use both horizontal layers (M4 and M6). About 1,150 long wires cross the leg below
-the notch, so a macro-free corridor about 40 um tall runs east and west there, with the far
-queue's register slice at the corner. Signals use M1 to M7, and M8 and M9 carry only the power
-mesh. The SRAMs have all signal pins on one edge on M4, so they are never rotated by 90
+Each tier port has about 1,120 pins (1,116 on the far port). The far port gets only the east
+edge below the notch, so its pins use both horizontal layers (M4 and M6). About 1,150 long
+wires cross the leg below the notch, so the plan keeps a macro-free corridor at least 40 um
+tall running east and west there, with the far queue's register slice at the corner. The
+outline leaves 51 um (run trial-3). Signals are routed on M2 to M7, and M8 and M9 carry only
+power. The SRAMs have all signal pins on one edge on M4, so they are never rotated by 90
 degrees; each queue is a block of facing pairs (R0 beside MY) around shared pin channels. The
-52% starting utilization is measured on the L-shaped core.
+52% starting utilization is measured on the L-shaped core, and it read 52.1% in runs
+place-9ae7c17, route-1 and run4.
 
 The planned size was first put at 50,000 cells, before the RTL existed. The first synthesis of
-the full design gave 100,506 cells at ``COPY_OUTSTANDING`` 16: 23,896 flops, every one a scan
-flop, and about 68,500 logic cells, because the 512-bit write data and the 64-bit queue slices
-are registered and selected bit by bit in ASAP7's small cells. The size target was corrected
-to about 100,000 cells on that count, and the outline was frozen from it.
+the full RTL counted 122,083 cells, 30,128 of them flops (run trial-1), and about 10,000 of
+those flops were in a copier that kept every slot's frames. With a queue of started pages in
+its place and ``COPY_OUTSTANDING`` at 16, the netlist held 92,551 cells after scan, 23,648 of
+them flops, and 103,301 after repair (run trial-3). That is still twice the first estimate,
+because the datapath is a line wide. About 23,600 flops hold 512-bit lines in the host and
+replay registers, the pipeline stages, the DRS path, the tier ports' read inputs, the copier
+and the queues' registers, and each is a cell with an inverter beside it, since ``SDFHx1`` has
+only QN. The size target was therefore corrected to about 100,000 cells at ``COPY_OUTSTANDING``
+16, and the die limit of 59,100 um2 was set from the outline at the RTL freeze (a 243.0 um
+square bounding box, run route-1). The flow derives the outline from each netlist's cell area,
+so the smaller netlist of f597ccd gives a 241.9 um bounding box (run4).
 
-The flow, the outline derived from the first synthesis and the per-stage margins are in the
-flow document (Batfish-PME flow).
+The flow, the derivation of the outline and the per-stage margins are in the flow document
+(Batfish-PME flow, sections Floorplan and Margins per stage).
 
 Budgets
 -------
@@ -296,8 +316,19 @@ Budgets
        own register stages
    * - Size
      - about 100,000 cells at ``COPY_OUTSTANDING`` 16, and a die of at most 59,100 um2 (the
-       243.0 um square bounding box of the L)
+       243.0 um square bounding box of the L at the RTL freeze)
    * - SLVT
      - at most 32% of cells
    * - Static IR drop
      - 3% per rail, with 3 mW per SRAM
+
+These are the plan's targets, and the timing and IR ones are not met on a routed database
+yet. Route-2, the last routed run, read -411.0 ps of setup at SS and -106.8 ps of hold at FF
+on extracted parasitics, with no repair after routing, and its sign-off read 6.97% of drop on
+``VDD`` on route-1's power grid. The grid that the flow builds now reads 2.21% on ``VDD`` and
+1.93% on ``VSS`` in the flow's own estimate on run4's placement (trial grid-2), but has no
+routed figure, because run4 was still in detailed routing at hand-in. Run4 counted 122,178
+cells after the tree and its hold repair, 4.2% of them SLVT, on a die of 58,525 um2. Run
+copy-rate held 1000 lines per 1000 cycles at ``COPY_OUTSTANDING`` 16 and 48, and the
+sign-off's bench measured a write latency of 9 cycles (route-1's record). The run records
+hold every figure with its run (Batfish-PME runs).
