@@ -7,7 +7,8 @@ one resistance and one capacitance per um, set by ``set_wire_rc``. The routed bl
 on extracted parasitics. Whatever the estimate misses comes out of the margin that the repair
 left, so we fit the estimate's RC to the extraction of a routed database and then measure
 how well it predicts each long net's wire delay. The figures below are from run route-1
-(databases of commit 9a26369), measured with the scripts of commit dddda05.
+(databases of commit 9a26369), measured with the scripts of commit dddda05, except those in
+Results on route-2.
 
 The fit
 -------
@@ -20,7 +21,7 @@ capacitance against length, by least squares over the 118,894 signal nets. On th
 nets over 20 um the fitted resistance is within 0.11% of the extracted one for 95% of the
 nets, and the fitted capacitance within 30.4%.
 
-.. list-table::
+.. list-table:: Layer RC fitted on route-1
    :header-rows: 1
 
    * - Layer
@@ -59,6 +60,8 @@ nets, and the fitted capacitance within 30.4%.
      - V6
      - 8.63
 
+Route-2's refit (commit 5fe5a8f), which the flow reads now, is in Results on route-2.
+
 The per-layer values serve the global-route estimate. The placement estimate reads only the
 two ``set_wire_rc`` values. The signal value is the fitted model summed over the signal nets
 over 20 um and divided by their routed length (33.85 ohm/um, 0.1912 fF/um), since those are
@@ -71,8 +74,9 @@ layers (M4 and up). Leaf nets, which reach the flops and SRAMs, are routed on th
 layers and estimated with the signal RC. The first fit took the clock value from all 2,805
 clock nets, leaves included, and got 59.78 ohm/um. Leaf nets alone extract at 70.73 ohm/um,
 mostly M2 and M3 with a via stack at every flop, while the 684 trunk nets extract at 34.64
-ohm/um. The generator now takes the clock value from the trunk nets only (34.64 ohm/um,
-0.1812 fF/um), which is what the estimate applies it to.
+ohm/um. The generator now takes the clock value from the trunk nets only (34.64 ohm/um and
+0.1812 fF/um on route-1, 38.96 ohm/um and 0.190 fF/um on route-2's refit), which is what the
+estimate applies it to.
 
 The method
 ----------
@@ -114,7 +118,7 @@ nets and 785 clock nets (492 leaf, 293 trunk). The limits are a median error of 
    * - Nets
      - Last recorded run (ideal clocks)
      - Clocks propagated, clock RC from all clock nets
-     - Clock RC from trunk nets (proposed)
+     - Clock RC from trunk nets (adopted from commit 40f3311)
      - RC matched to delay per um of Steiner length
    * - signal
      - 35.0% / 89.7%
@@ -142,7 +146,7 @@ nets and 785 clock nets (492 leaf, 293 trunk). The limits are a median error of 
      - 35.3% / 89.2% (-16.7%)
      - 37.7% / 113.9% (+5.2%)
 
-The check fails in every column. The proposed generator gains 0.8 points of median and 1.2
+The check fails in every column. The trunk-net generator gains 0.8 points of median and 1.2
 of 95th percentile on all nets, and takes the trunk clock nets from a 56% overestimate to
 an unbiased one. Its distribution:
 
@@ -332,13 +336,15 @@ lists them apart by the ps missed.
 What the flow can do
 --------------------
 
-- Read the regenerated ``layer_rc.tcl`` (clock RC from the trunk nets). It is the only
-  change that improves the figures, and it also gives the clock tree stage a trunk RC that
-  matches the routed trunk instead of one 1.7 times too resistive.
+- The flow reads the trunk-net clock value since commit 40f3311 (route-2 on). It improved
+  the trunk clock nets, and route-2's figures (34.3% and 85.6%) are still far outside the
+  limits.
 - Do not fold the detour into ``set_wire_rc``. The median detour is 3%, and the 20% of nets
   that detour much further are not known before routing.
-- Take the detours out at the source. They cluster at the inputs of the near queue's
-  register files, where hold buffers and placement buffers crowd the pins. A keep-out, a
+- Take the detours out at the source. In route-1 they clustered at the inputs of the near
+  queue's register files, where hold buffers and placement buffers crowd the pins. In
+  route-2 the worst paths started at the far port's registers on the east edge, and 399 of
+  its stage-margin misses are far port and far queue endpoints (run route-2). A keep-out, a
   wider pin channel in front of those macros, or hold buffers placed away from the pins
   would shorten the worst routes by 250 um or more.
 - Judge the pre-route repair on a route-aware estimate. The global-route estimate
@@ -362,11 +368,12 @@ below -20 ps there. A missing final file fails the check, and a missing intermed
 listed as not measured. The failing case times the final database again with a late cell
 derate of 1.10 in place of the SDC's 1.05.
 
-Route-1 has no ECO and wrote endpoint files only after the tree and at the end, so only
-``12_repair`` against ``15_final`` is measured. Its slacks of paths through the SRAMs rest on
-the typical view with a 10% derate, so every figure below is an estimate.
+Route-1 has no ECO and wrote endpoint files only after the tree and at the end (in route-1's
+flow the final stage was ``15_final``), so only ``12_repair`` against ``15_final`` is
+measured. Its slacks of paths through the SRAMs rest on the typical view with a 10% derate,
+so every figure below is an estimate.
 
-.. list-table:: Setup slack lost from 12_repair, ps, route-1 (estimate)
+.. list-table:: Setup slack lost from 12_repair, ps, route-1 (estimate, scripts of dddda05)
    :header-rows: 1
 
    * - Stage
@@ -399,16 +406,21 @@ the typical view with a 10% derate, so every figure below is an estimate.
      - 700.2
 
 The repair after the tree keeps 20 ps of setup margin, and the median endpoint loses 1.9 ps,
-so most endpoints keep their margin. The 95th percentile loses 177 ps, well beyond it, and
-399 of the 617 endpoints that miss are in the far queue.
+so most endpoints keep their margin. The 95th percentile loses 177 ps, well beyond it. Where
+route-1's 617 misses lie is not recorded.
+
+Route-1's run record has the same 617 misses, but a median loss of 13.1 ps, a 95th
+percentile of 146.8 ps and a worst of 647.4 ps. Those figures came from the first version of
+the check (scripts of commit 44faa38), and the table above from the per-stage version of
+commit dddda05. The two sets have not been reconciled.
 
 Not done
 --------
 
-- The correlation check fails on route-1 with every set of wire RC we tried. It stays in as
-  a listed miss.
+- The correlation check fails on route-1 with every set of wire RC we tried, and on route-2
+  with the trunk-net fit. It stays in as a listed miss.
 - The failing cases pass trivially while the checks fail on the real database, so they show
   that each check can fail, not yet that it tells a good database from a bad one.
-- The global-route estimate was not correlated, and route-1 has no ``13_groute`` or
-  ``14_droute`` endpoint file, so the stage margins of the global route and of the detailed
-  route before the ECO are not measured.
+- The global-route estimate was not correlated, and route-1 and route-2 have no
+  ``13_groute`` or ``14_droute`` endpoint file, so the stage margins of the global route and
+  of the detailed route before the ECO are not measured.

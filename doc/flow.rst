@@ -109,8 +109,10 @@ Stages
      - ``check_placement``, a supply pin off its net
    * - 13 groute
      - ``13_groute.odb``, ``13_groute.guide``
-     - global route on M2 to M7 (clocks from M4), timing on its parasitics; no repair
-     - overflow left after 30 rounds
+     - global route on M2 to M7 (clocks from M4), timing on its parasitics; no repair.
+       Overflow left after 30 rounds is reported as ``FLOW-MISS`` and left to detailed
+       routing
+     - a global route without a congestion report
    * - 14 droute
      - ``14_droute.odb``, ``14_droute.drc.rpt``
      - detailed route
@@ -152,11 +154,12 @@ used, and ABC maps for delay at the 1,176 ps period with the kit's speed script.
 ``DFFHQNx1``, because ``DFFHQx4`` has no scan twin.
 
 The scan stage replaces each plain flop by ``SDFHx1`` under the same name, and then removes
-the buffers that ABC inserted for its own load model (about 9,000 on the full netlist),
-because repair buffers the placed design where it needs them. ``SDFHx1`` stores
-``SE ? SI : D`` and drives its inverse on QN, in its Liberty (``next_state`` of ``IQN``) as in
-its Verilog model, so the swap keeps every flop's polarity; the sign-off's equivalence check
-of the final against the synthesized netlist passes (run route-1).
+the buffers that ABC inserted for its own load model (about 8,000 on the current RTL, with
+99,416 cells synthesized in route-2 and 91,345 after scan in run4), because repair buffers
+the placed design where it needs them. ``SDFHx1`` stores ``SE ? SI : D`` and drives its
+inverse on QN, in its Liberty (``next_state`` of ``IQN``) as in its Verilog model, so the
+swap keeps every flop's polarity; the sign-off's equivalence check of the final against the
+synthesized netlist passes (run route-1).
 
 Floorplan
 ---------
@@ -164,7 +167,8 @@ Floorplan
 The outline follows from the cell area of the scan netlist, so that cells and macros take 52%
 of the L-shaped core. With ``S`` the side of the core's bounding box, the L has an area of
 ``0.75 S^2``, and ``S`` is rounded to 1.08 um so that the inner corner lies on a row and a
-site. The die is the core with a 2.16 um margin. The synthesis of the full RTL gave:
+site. The die is the core with a 2.16 um margin. The outline was first derived from the
+synthesis of run trial-3 (commit 1eea3d9):
 
 .. list-table::
    :header-rows: 1
@@ -182,9 +186,15 @@ site. The die is the core with a 2.16 um margin. The synthesis of the full RTL g
    * - Utilization on the L
      - 51.8%
 
+The outline is derived again from each netlist. The frozen RTL kept the 243.00 um bounding
+box (route-1), and the current RTL of f597ccd gives ``S`` = 237.60 um, a 241.9 um bounding
+box and 52.1% (run4).
+
 The die is drawn as a polygon (``initialize_floorplan -die_area`` and ``-core_area`` with six
 vertices). Rows, taps, the power grid, global and detailed placement, global routing and
-``signoff run --early`` (lock, placement taps, sdc, constrained, exceptions) all accepted it.
+``signoff run --early`` (lock, placement taps, sdc, constrained, exceptions) all accepted it
+(placement in trial-3 and place-9ae7c17, routing in route-1, ``signoff run --early`` in CI's
+own runs ci-4712d81 and ci-e02d36a).
 The only step that did not was OpenROAD's automatic pin placer, which put pins on the bounding
 box inside the notch, so the flow places every pin itself with ``place_pin``. The rectangle
 with a blocked notch was therefore not needed; it would also have made the notch's inner
@@ -203,8 +213,8 @@ Pins
      - west, full height; inputs below, outputs above
      - M4, M6
    * - ``near_*``
-     - south, from 5% of ``S`` to the inner corner
-     - M5, M7
+     - south, between the two queues (2 um clear of each queue's keep-out)
+     - M3, M5, M7
    * - ``far_*``
      - east, below the notch (1,116 pins on the leg's height)
      - M4, M6
@@ -222,9 +232,10 @@ write channel first (from the south end of the east edge, from the west end of t
 span), then ``aw``, ``b``, ``ar``, and the read channel last. Write data comes out of the
 tier's queue and read data goes into the core, so the far read data now faces the corridor
 above the far queue. Until commit 54b1fe9 the pins were in name order, which put the 512 far
-read-data pins behind the far queue: every one of those wires crossed the queue on M6, the
-only horizontal layer over its SRAMs, and that was the largest share of run4's congestion
-(trial grid-2).
+read-data pins behind the far queue, so each of those wires crossed the queue on M6, the only
+horizontal layer over its SRAMs. In run4's congestion estimate 530 of the 1,025 overflows
+were horizontal over the far queue, with ``far_rdata`` among their nets (trial grid-2). The
+new order is first judged by the next routed run.
 
 Macros
 ~~~~~~
@@ -250,10 +261,10 @@ beside an R0 macro with a 10.8 um pin channel between them, and pairs stand back
      - one facing pair flush with the north edge of the northwest leg
 
 The far queue's two rows end 68 um above the core's south edge, which leaves a macro-free
-corridor of 51 um below the notch for the east-west M4 and M6 traffic at ``S`` = 238.68 um;
-the macro stage stops if it falls under 32 um. Every macro gets a 2.16 um keep-out, both as a
-placement blockage and as row cuts. Macros touch the core edge or keep at least 15 um from
-it, so no short row is left without taps.
+corridor of 51 um below the notch for the east-west M4 and M6 traffic at ``S`` = 238.68 um
+(run trial-3). The macro stage stops below 32 um, 80% of the planned 40 um. Every macro gets
+a 2.16 um keep-out, both as a placement blockage and as row cuts. Macros touch the core edge
+or keep at least 15 um from it, so no short row is left without taps.
 
 Power grid
 ~~~~~~~~~~
@@ -275,45 +286,50 @@ The drop budget is 3% of the supply per rail, 21 mV at TT, with the specificatio
 per SRAM. ``make ir-map`` solves a grid on a placed database with OpenROAD's analyzer, fed
 over the M9 straps as the sign-off feeds it, and reports the voltage at every supply pin.
 The analyzer gives no voltage inside the mesh, so the budget is split where pins show it:
-at the cells' rails and at the SRAMs' M4 pins. On run3's placement (155 mW in all):
+at the cells' rails and at the SRAMs' M4 pins. On run3's placement its figure for route-1's
+grid came within 0.7 mV of route-2's sign-off on VDD (48.1 against 48.8 mV), so it ranks grids
+well. The grids compared there (run3):
 
 .. list-table::
    :header-rows: 1
 
    * - Grid
-     - Worst cell rail (VDD)
-     - Cells beside the worst SRAM
-     - Worst SRAM pin (VDD)
+     - VDD worst
+     - VSS worst
+     - Worst place
    * - route-1's (M8 and M9 at 21.6 um, SRAMs on M5 straps at 2.7 um)
-     - 33.7 mV at the far port's column
-     - 23.5 to 28.8 mV
-     - 48.1 mV
+     - 48.1 mV (6.87%)
+     - 38.5 mV (5.50%)
+     - far queue SRAM ``gen_data[6]``
    * - M8 and M9 at 10.8 um, SRAM M5 straps at 1.344 um
-     - 25.0 mV at the far port's column
-     - 11.3 to 13.7 mV
-     - 35.2 mV
-   * - the grid above, with the SRAMs' M7 straps
-     - 15.5 mV on the east edge above the far queue
-     - 9.4 to 13.7 mV
-     - 13.5 mV
+     - 35.3 mV (5.04%)
+     - 28.7 mV (4.09%)
+     - far queue SRAM ``gen_data[5]``
+   * - the grid above, with the SRAMs' M7 straps at 5.4 um (``dense``)
+     - 15.5 mV (2.21%)
+     - 13.6 mV (1.94%)
+     - none over 21 mV
 
-So the mesh from the M9 pins down to the rails takes at most about 14 mV, and the SRAMs' own
-path from M6 to their pins took 20 to 22 mV until the M7 straps gave it a second way up to
-M8. The far port's column east of the far queue is the weak place of the mesh, because the
-core's M7 straps end short of the core edge there. The SRAMs' M7 straps cost 2.7% of M7's
-routing resources, and the M5 straps 2.0% of M5's, nearly all over the SRAMs. The maps are
-in ``doc/ir_route1_grid.png`` and ``doc/ir_dense_grid.png`` (VDD left, VSS right, blue at no
-drop, red at 21 mV, white above), drawn by ``scripts/ir_picture.py``. On run4's placement the
-flow's grid (``sram_m7``) reads 15.50 mV on VDD and 13.52 mV on VSS
-(``doc/ir_sram_m7_grid.png``, trial grid-2). These are the flow's estimates; the sign-off
-figure needs a routed run.
+Cells next to the worst SRAM of route-1's grid dropped 23.5 to 28.8 mV, so about 20 mV of
+that SRAM's 48.1 mV lay between the mesh and its M4 pins. The SRAMs' M7 straps give that path
+a second way up, from M6 to M8 over each macro. At a pitch of 10.8 um one rail's straps
+missed the far port's column east of the far queue, where the core's own M7 straps end, and
+that rail's drop there rose to 52 mV, so the straps are 5.4 um apart. On run3's placement
+the dense grid took 2.7% of M7's and 2.0% of M5's routing resources, nearly all over the
+SRAMs. The sram_m7 grid that the flow builds keeps route-1's M5 straps, and its share was not
+measured. The maps are in ``doc/ir_route1_grid.png`` and ``doc/ir_dense_grid.png`` (VDD
+left, VSS right, blue at no drop, red at 21 mV, white above), drawn by
+``scripts/ir_picture.py``. On run4's placement the flow's grid (``sram_m7``) reads 15.50 mV
+on VDD and 13.52 mV on VSS (``doc/ir_sram_m7_grid.png``, trial grid-2). These are the
+flow's estimates, and the sign-off figure needs a routed run.
 
 Scan chains
 -----------
 
 Sixteen chains are stitched right after global placement, because their order follows the
 placement. Each clock gets chains in proportion to its flops, at least one: ``clk`` has 15
-chains of 1,580 or 1,581 flops and ``reg_clk`` one of 186, since a chain never mixes clocks.
+chains of 1,565 or 1,566 flops (1,580 or 1,581 on the frozen RTL, run place-9ae7c17) and
+``reg_clk`` one of 186, since a chain never mixes clocks.
 A clock's flops are cut into bands by height, one band a chain, and each band is walked in
 rows of 4.32 um in alternating direction. Every scan port gets a ``BUFx2`` at its pin.
 ``SDFHx1`` has only QN, so each flop inverts and a chain of odd length inverts its data.
@@ -326,17 +342,17 @@ Placement and repair
 
 Every switching port gets a ``BUFx2`` of its own before global placement, which runs timing
 driven at SS with the real 1,176 ps clock and a target density of 0.62. Its routability mode
-is off: on the first full netlist it ran five rounds of cell inflation, could not lower the
-estimated congestion (1.16 to 1.14), reverted each time and doubled the stage's run time.
+is off. On the first full netlists it ran five rounds of cell inflation and reverted each
+time, and turning it off took global placement from 21 to 4.5 minutes (runs trial-2 and
+trial-3).
 
 Global placement weighs a port register's one wire to its pin against its many wires into
 the core, and left 510 of them more than 60 um inside in route-1. So every port register more
 than 55 um from its pin then moves to 45 um inside it, straight in from its edge, and
-detailed placement legalizes it. Pulling them to 20 um instead crowded the edges: the
-congestion estimate rose from 74 to 1,327 overflows. Stopping them short of the far queue
-packed the far port's column to 71% and legalization failed after hold repair (run3). The
-straight pull stacks the registers of one edge into a line of full rows 45 um inside it,
-which the placed picture of run4 shows.
+detailed placement legalizes it. Stopping them short of the far queue packed the far port's
+column to 71% and legalization failed after hold repair (run3). The straight pull stacks the
+registers of one edge into a line of full rows 45 um inside it, which the placed picture of
+run4 shows.
 
 The copier stall reaches the enables of ten gate enable nets (the queues' slice gates, the
 pipeline's stage gates and the host replay gates), and each enable is timed to its gate's
@@ -358,8 +374,9 @@ Clock trees
 ``flow/batfish_pme/clock.tcl`` builds one tree per clock port with the kit's ``BUFx4`` to
 ``BUFx16f`` and a ``BUFx16f`` root, in one run of the tree builder, with sink clusters of at
 most 30 flops within 30 um. Clock wires are estimated with the trunk value of the fitted RC
-(34.6 ohm/um), because the placement estimate applies the clock value only to trunk nets;
-leaf nets get the signal value. The steps around the tree builder are the block's own:
+(39.0 ohm/um from route-2's fit, while route-2 itself was built with route-1's 34.6 ohm/um),
+because the placement estimate applies the clock value only to trunk nets; leaf nets get the
+signal value. The steps around the tree builder are the block's own:
 
 1. After global placement every clock gate is cloned until each copy drives at most 30
    flops within 30 um, and each copy moves to the middle of its flops (160 gates become
@@ -376,7 +393,7 @@ leaf nets get the signal value. The steps around the tree builder are the block'
    latency is level with the gated flops' mean.
 4. Each gate whose flops are still early on average gets ``BUFx4`` delay buffers after it,
    in two rounds against the mean of the ungated flops.
-5. ``reg_clk`` has only 186 flops, so its tree is about 220 ps shorter. Buffers go in at
+5. ``reg_clk`` has only 186 flops, so its tree is much shorter. Buffers go in at
    its root until its mean latency is within 10 ps of ``clk``'s, because control commands
    cross between the two on the shared edge.
 
@@ -440,19 +457,22 @@ a routed database, extracts it with the kit's rules, reads the SPEF at both corn
 slew, capacitance and fanout, then setup at SS and hold at FF with the margins of the table
 below. The new and resized cells are legalised with every other cell locked, the nets whose
 pins or cells changed lose their wires, and they are routed again globally and then in detail.
-A round that gains may be followed by another (``eco_max_rounds``); make signoff allows one,
-because a round takes about 45 minutes. The stage ends on the last database that was routed
-clean, and logs each round's figures as ``FLOW 15_eco round N`` lines.
+A round that gains may be followed by another (``eco_max_rounds``). ``make signoff`` allows
+one, because we expect a round to take about 45 minutes (no run has reached the stage yet).
+The stage ends on the last database that was routed clean, and logs each round's figures as
+``FLOW 15_eco round N`` lines.
 
-Three tool behaviours shape it. Extraction reorders the wires that it measures (a clean route
-came back with shorts), so every extraction runs on a copy in a session of its own. With a
+Three tool behaviours shape it. Extraction can reorder the wires that it measures and leave
+shorts in a clean route, so every extraction runs on a copy in a session of its own. With a
 routed design, ``repair_timing`` calls the global router for every change, so the repair runs
 with the routed flag off and prices the nets that it changes on the placement estimate; the
 next extraction judges them. The detailed router can stop with DRT-1231 (a pin without access
 point) on a net that the round did not touch; that net then loses its wire too and the route
 runs again, up to twice (``eco_route_attempts``). A round that still does not route clean is
-dropped and the stage ends on the round's input, with a ``FLOW-MISS`` line that says so. Each
-step runs in a session of its own, because the router alone takes about 20 GB on this block.
+dropped and the stage ends on the round's input, with a ``FLOW-MISS`` line that says so. The
+shorts and the DRT-1231 stop are tool behaviours that the stage guards against, and no run of
+this flow has shown them yet. Each step runs in a session of its own, because the router
+alone takes about 23 GB on this block (22.1 to 23.5 GB in route-1, route-2 and run4).
 
 Margins per stage
 -----------------
@@ -488,10 +508,12 @@ last column come from run route-2.
      - the sign-off
 
 The tree's setup margin of 20 ps does not cover what routing showed. The loss comes from
-long wires that the placement estimate prices too low: in route-2 the worst of them were
-routed up to 6.7 times their Steiner length through the far port's edge, and 1,979
-endpoints that met timing after the tree missed by more than 20 ps on the routed database.
-No margin on the placement estimate can cover a detour of that size, so these wires are for
+long wires that the placement estimate prices too low. In route-2, 1,979 endpoints that met
+timing after the tree missed by more than 20 ps on the routed database, and 399 of them are
+far port and far queue endpoints, where pulling the far port's registers to the east edge
+lengthened their wires into the core. Route-2's routed nets over 20 um ran 2.50 times their
+Steiner length at the 95th percentile (Batfish-PME wire RC correlation, Results on route-2).
+No margin on the placement estimate can cover detours of that size, so these wires are for
 the ECO on extracted parasitics. ``make stage-margins`` measures the change per endpoint
 from the repaired tree to each later stage that wrote its endpoint slacks.
 
@@ -537,7 +559,11 @@ when it cannot run, and each has a ``-fails`` target that shows it failing on a 
 Not done yet
 ------------
 
-- The post-route ECO stage. The Makefile's stage ``15_eco`` is in place, but its script is
-  not written, so run route-2 ran the final stage on the detailed route by hand.
+- The ECO stage on a real run. It is written (commit 00fbdee), but no run has reached it.
+  Run3 stopped in the repair after the tree, and run4 was in detailed routing at hand-in.
+  Route-2 ran the final stage on its detailed route by hand.
+- A routed run of the sram_m7 grid and the data-flow pin order (commit 54b1fe9), and the
+  sign-off's IR drop on it.
+- ``make handoff`` on a final database of the current flow.
 - Two fits of the layer RC in a row within 2% per layer: route-2's fit moved the
   capacitances by up to 8% (M7) and the trunk clock value from 34.6 to 39.0 ohm/um.

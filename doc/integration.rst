@@ -38,7 +38,8 @@ Test
 ----
 
 Every flop is a scan flop, stitched into 16 chains by placement, one clock each: chains 0 to
-14 on ``clk`` (1,565 or 1,566 flops each) and chain 15 on ``reg_clk`` (186 flops). Chain
+14 on ``clk`` (1,565 or 1,566 flops each) and chain 15 on ``reg_clk`` (186 flops). These are
+the 23,662 flops of the RTL since commit f597ccd (runs route-2 to run4). Chain
 ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. ``SDFHx1`` stores its scan input and drives
 its inverse, so each chain inverts once per flop, and the tester must expect the pattern it
 shifted in inverted after an odd number of flops. ``scan_en`` selects shift, and
@@ -49,8 +50,10 @@ and output delay.
 Pins and outline
 ----------------
 
-The block is an L: a square of 241.9 um with the northeast quarter cut away for the
-management core. The notch must stay free of the block's wiring; the LEF leaves it open.
+The block is an L: a square of 241.9 um (run4, RTL of f597ccd) with the northeast quarter
+cut away for the management core. The outline follows the netlist's cell area, so another
+netlist gives another size (243.0 um on the frozen RTL of route-1). The notch must stay free
+of the block's wiring; the LEF leaves it open.
 Pins sit on the edge of their interface. The host, control, clock and test pins are in port
 order (each bus from bit 0 upwards). Each tier port's pins are in data-flow order: the write
 channel (``w``) first, then ``aw``, ``b``, ``ar`` and the read channel (``r``) last, each in port
@@ -124,16 +127,19 @@ above. The block's static IR-drop budget is 3% of the supply per rail, with the
 specification's 3 mW per SRAM; the chip's own grid drop adds to it, so the chip's share is
 what remains of its total budget.
 
-On the placed design of run3, the flow's own analysis of the current grid gives 15.5 mV
-(2.2%) on ``VDD`` and 13.6 mV (1.9%) on ``VSS`` at 155 mW, worst on the east edge above the
-far queue. That is an estimate on a placed database. The sign-off's figure on the routed
-database is given in the README with its run.
+The grid that the flow builds (``sram_m7``) reads 15.50 mV (2.21%) on ``VDD`` and 13.52 mV
+(1.93%) on ``VSS`` in the flow's own estimate on run4's placement (trial grid-2), worst on
+``VDD`` at a near queue SRAM. That is an estimate on a placed database. The new grid has no
+sign-off figure yet, because run4 was in detailed routing at hand-in. Route-1's grid read
+6.97% on ``VDD`` and 5.55% on ``VSS`` in route-2's sign-off.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final database into ``build/batfish_pme/handoff``.
-None of them is committed; each rebuilds from the final database.
+None of them is committed; each rebuilds from the final database. No run of the current flow
+has reached ``make handoff`` yet, so none of the read-back checks below has run on a final
+database of this revision.
 
 .. list-table::
    :header-rows: 1
