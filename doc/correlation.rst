@@ -221,8 +221,82 @@ Stage margins on route-2, from the tree's repair to the final database without a
 endpoints that met timing after the tree miss by more than 20 ps, with a median loss of 1.5
 ps, a 95th percentile of 159.8 ps and a worst of 605.8 ps.
 
-No later run reached a routed database in this revision (run4 was in detailed routing at
-hand-in), so the record has no figures from a final database of the current flow.
+Results on run5
+---------------
+
+Run5 (``make signoff`` on a clean clone of commit 54b1fe9) read route-2's fit in every stage.
+Its final database is the detailed route without an ECO, because the ECO round was dropped
+(run5's record). The figures, from ``make rc-correlation`` and ``make stage-margins`` on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Nets over 20 um
+     - Median error
+     - 95th percentile
+   * - signal
+     - 16,060
+     - 32.1%
+     - 88.1%
+   * - clock
+     - 850
+     - 51.9%
+     - 84.1%
+   * - all
+     - 16,910
+     - 32.9%
+     - 87.7%
+
+The routed length was 1.025 times the Steiner length in the median and 2.05 times at the
+95th percentile for signal nets, and 15.6% of them were routed more than 1.25 times their
+Steiner length, so the error is still the net-to-net spread of detours that no per-um value
+can remove.
+
+The layer RC was fitted again on run5's final database (``scripts/fit_layer_rc.tcl``, run
+label run5) and compared value by value with route-2's fit. Every resistance moved by at most
+0.15%, and the capacitances by up to 4.8% (M6 -4.79%, M4 -4.21%, M3 -1.99%, M5 -1.75%, M7
++1.07%). The largest change is 4.79%, so two fits in a row still do not agree within 2%. The
+new fit was not written into the flow, because release 1.0's flow must be run5's own.
+
+Stage margins on run5, by stage, against the tree's repair (setup at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - Endpoints losing over 20 ps
+     - Missing by over 20 ps
+     - Median loss
+     - 95th percentile
+     - Worst
+   * - 13 groute
+     - global route
+     - 5,186
+     - 117
+     - 1.8 ps
+     - 44.1 ps
+     - 272.4 ps
+   * - 14 droute (before the ECO)
+     - extracted
+     - 7,175
+     - 484
+     - 0.1 ps
+     - 71.7 ps
+     - 393.8 ps
+   * - 16 final
+     - extracted
+     - 7,175
+     - 484
+     - 0.1 ps
+     - 71.7 ps
+     - 393.8 ps
+
+The ECO round was dropped, so the final database equals the detailed route's. The worst
+losses are on the near queue's bucket registers, where a cell sized for the placement
+estimate drives a routed wire (an ``AOI22x1`` into 21 fF at 403 ps of slew), which is what
+the ECO's repair exists for.
 
 What limits the estimate
 ------------------------
@@ -418,9 +492,8 @@ Not done
 --------
 
 - The correlation check fails on route-1 with every set of wire RC we tried, and on route-2
-  with the trunk-net fit. It stays in as a listed miss.
+  and run5 with the trunk-net fit. It stays in as a listed miss.
 - The failing cases pass trivially while the checks fail on the real database, so they show
   that each check can fail, not yet that it tells a good database from a bad one.
-- The global-route estimate was not correlated, and route-1 and route-2 have no
-  ``13_groute`` or ``14_droute`` endpoint file, so the stage margins of the global route and
-  of the detailed route before the ECO are not measured.
+- The global-route estimate was not correlated. Route-1 and route-2 have no ``13_groute`` or
+  ``14_droute`` endpoint file; run5 has both (Results on run5).

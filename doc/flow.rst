@@ -458,7 +458,11 @@ slew, capacitance and fanout, then setup at SS and hold at FF with the margins o
 below. The new and resized cells are legalised with every other cell locked, the nets whose
 pins or cells changed lose their wires, and they are routed again globally and then in detail.
 A round that gains may be followed by another (``eco_max_rounds``). ``make signoff`` allows
-one, because we expect a round to take about 45 minutes (no run has reached the stage yet).
+one. In run5 the repair session took 11 minutes (extraction included) and put in 1,680
+cells, but the detailed route of the change had not finished its pin access after 51 minutes
+(30,000 of about 70,000 instance groups), because the router analyses pin access for every
+instance before it routes the 3,362 changed nets. That session was stopped by hand and the
+round was dropped, so a round as written does not fit a ``make signoff`` run yet.
 The stage ends on the last database that was routed clean, and logs each round's figures as
 ``FLOW 15_eco round N`` lines.
 
@@ -559,11 +563,10 @@ when it cannot run, and each has a ``-fails`` target that shows it failing on a 
 Not done yet
 ------------
 
-- The ECO stage on a real run. It is written (commit 00fbdee), but no run has reached it.
-  Run3 stopped in the repair after the tree, and run4 was in detailed routing at hand-in.
-  Route-2 ran the final stage on its detailed route by hand.
-- A routed run of the sram_m7 grid and the data-flow pin order (commit 54b1fe9), and the
-  sign-off's IR drop on it.
-- ``make handoff`` on a final database of the current flow.
+- An ECO round routed to the end. Run5 reached the stage, repaired on extracted wires and
+  dropped the round when its detailed route was stopped in pin access (see ECO on the routed
+  database). The router needs to see only the changed region, or reuse the pin access of the
+  detailed route; neither has been tried.
 - Two fits of the layer RC in a row within 2% per layer: route-2's fit moved the
-  capacitances by up to 8% (M7) and the trunk clock value from 34.6 to 39.0 ohm/um.
+  capacitances by up to 8% (M7) and the trunk clock value from 34.6 to 39.0 ohm/um, and
+  run5's fit moved M6's capacitance by 4.8% against route-2's.

@@ -127,19 +127,29 @@ above. The block's static IR-drop budget is 3% of the supply per rail, with the
 specification's 3 mW per SRAM; the chip's own grid drop adds to it, so the chip's share is
 what remains of its total budget.
 
-The grid that the flow builds (``sram_m7``) reads 15.50 mV (2.21%) on ``VDD`` and 13.52 mV
-(1.93%) on ``VSS`` in the flow's own estimate on run4's placement (trial grid-2), worst on
-``VDD`` at a near queue SRAM. That is an estimate on a placed database. The new grid has no
-sign-off figure yet, because run4 was in detailed routing at hand-in. Route-1's grid read
-6.97% on ``VDD`` and 5.55% on ``VSS`` in route-2's sign-off.
+The grid that the flow builds (``sram_m7``) reads 15.8 mV (2.25%) on ``VDD`` and 13.7 mV
+(1.95%) on ``VSS`` in the sign-off's static analysis of run5's final database, fed over the
+22 M9 pins of each net. The flow's own estimate on a placed database had given 15.50 mV and
+13.52 mV (trial grid-2).
+
+In the workload run's mixed phase the block draws 138.5 mW at TT (run5's sign-off power
+analysis): 39.2 mW in standard cells, of which 0.2 mW is leakage, and 99.4 mW in the 22
+SRAMs. The SRAM figure comes from their typical-only models and is an estimate. Leakage at SS
+is several times that at TT.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final database into ``build/batfish_pme/handoff``.
-None of them is committed; each rebuilds from the final database. No run of the current flow
-has reached ``make handoff`` yet, so none of the read-back checks below has run on a final
-database of this revision.
+None of them is committed; each rebuilds from the final database. Run5 built every view
+below from its final database, and each read-back check passed (the LEF reads back with its
+3,543 pins and the notch clear; each Liberty has 1,750 setup and hold arcs and 1,779 clock
+arcs; the 13 pins without arcs are ``scan_en`` and ``test_mode``, which func mode holds
+constant, the two supplies, the constant response bits ``ctl_bresp[0]`` and
+``ctl_rresp[0]``, the unread ``ctl_wdata[30:26]`` and the constant ``far_arid[5]`` and
+``near_arid[5]``). Each corner's
+timing view is written in a session of its own, so the fast view never carries the slow
+corner's delays.
 
 .. list-table::
    :header-rows: 1
