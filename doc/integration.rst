@@ -17,6 +17,27 @@ relation is allowed.
 
 In scan shift both clock ports are driven at 10 ns from the tester clock.
 
+The clock arrives at the port registers as below, measured on run5's final database with
+extracted wires (``scripts/clock_trees.tcl``, latency from the clock pin, midway between early
+and late arrival). The chip's own clock tree must deliver ``clk`` and ``reg_clk`` to the pins
+with the skew that the block's SDC allows, and the top's timing adds these latencies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - SS mean (range)
+     - FF mean (range)
+   * - ``clk``
+     - 4,791
+     - 327.4 ps (298.1 to 409.3)
+     - 204.9 ps (187.8 to 242.9)
+   * - ``reg_clk``
+     - 34
+     - 304.6 ps (302.7 to 312.0)
+     - 185.2 ps (183.2 to 192.3)
+
 Resets
 ------
 
