@@ -153,10 +153,11 @@ The grid that the flow builds (``sram_m7``) reads 15.8 mV (2.25%) on ``VDD`` and
 22 M9 pins of each net. The flow's own estimate on a placed database had given 15.50 mV and
 13.52 mV (trial grid-2).
 
-In the workload run's mixed phase the block draws 138.5 mW at TT (run5's sign-off power
-analysis): 39.2 mW in standard cells, of which 0.2 mW is leakage, and 99.4 mW in the 22
-SRAMs. The SRAM figure comes from their typical-only models and is an estimate. Leakage at SS
-is several times that at TT.
+In the workload run's mixed phase the sign-off's power analysis of run5 gives 204.5 mW at
+TT. Its table per instance sums to 138.5 mW: 39.2 mW in standard cells, of which 0.2 mW is
+leakage, and 99.4 mW in the 22 SRAMs from their typical-only models, which is an estimate.
+The other 66.0 mW equals the specification's 3 mW for each of the 22 SRAMs. Leakage at SS is
+several times that at TT.
 
 Hand-off views
 --------------

@@ -210,7 +210,37 @@ SRAMs (7,022 um2).
      - not run
      - not run
      - not recorded
+   * - grid-2
+     - f597ccd, run4's placed database with its grid rebuilt as four variants
+     - congestion estimate and drop estimate after detailed placement
+     - 103,702
+     - not timed
+     - not timed
+     - not timed
+     - 902 (dense), 617 (route1), 651 (mesh), 722 (sram_m7)
+     - not run
+     - 16,155
+   * - ci-54b1fe9
+     - f597ccd, clean clone of 54b1fe9, CI's own steps at 4 threads (5 of 5 passed, 37 minutes beside run5)
+     - global placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - run5
+     - f597ccd, flow of 54b1fe9, clean clone, ``make signoff``
+     - final database, GDS, hand-off views, sign-off (SIGNOFF FAIL) and own checks; release 1.0 (not signed off)
+     - 118,311 (23,662 flops)
+     - -196.5 at SS, sign-off's own timing (no ECO); -104.7 at global route
+     - -37,440 (648 endpoints)
+     - -78.8 at FF, -85.5 at SS (sign-off)
+     - 97 in the estimate; 0 after global route
+     - 0 (sign-off drc group passed)
+     - 17,776
 Each run that decided something has a record beside this table: ``trial-1.rst``,
 ``trial-3.rst`` (which also covers trial-2), ``place-9ae7c17.rst``, ``cts-1.rst`` (runs cts-1
-to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement) ``tree-trials.rst`` (tree-c1 and stall-1) and ``run4.rst``. From cts-2 on, timing is with propagated clocks at SS for
+to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement), ``tree-trials.rst`` (tree-c1 and stall-1), ``run4.rst``, ``grid-2.rst`` and ``run5.rst``. From cts-2 on, timing is with propagated clocks at SS for
 setup and FF for hold; route-1's figures are the sign-off's own, on extracted parasitics.

@@ -6,52 +6,62 @@ tier and a denser far tier, translates every host line to a tier and a frame, an
 firmware move a page between the tiers while the host keeps using it. The block is one flat
 level on ASAP7 with 22 SRAMs, built for 850 MHz at SS (0.63 V, 100 C).
 
-![Placed batfish_pme](doc/layout_placed.png)
+![Routed batfish_pme](doc/layout_routed.png)
 
-The picture shows the placed design of run run4: standard-cell density on 4.32 um tiles, the
-22 SRAMs by unit and the pins coloured by interface, on the L-shaped die with the notch for
-the management core in the northeast. It is drawn by `scripts/layout_dump.tcl` and
-`scripts/layout_picture.py` (`make picture`). The routed view `doc/layout_routed.png` is
-still route-1's.
+The picture shows the final database of run run5: standard-cell density on 4.32 um tiles,
+the 22 SRAMs by unit and the pins coloured by interface, on the L-shaped die with the notch
+for the management core in the northeast and the macro-free corridor below it. It is drawn by
+`scripts/layout_dump.tcl` and `scripts/layout_picture.py` (`make picture`), which also draws
+the placed view (`doc/layout_placed.png`, same run).
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is not made. Run run4, `make signoff` from
-a clean checkout with the new power grid and the ECO stage, was still in detailed routing
-at hand-in: its first three passes left 65,650, 15,566 and 13,271 violations, each after
-about half an hour. So this revision has no sign-off verdict, and the routed figures below are route-2's,
-the last routed run (on route-1's grid, with no ECO). Each miss stands in `signoff/pending`
-with its figure.
+The block is **not signed off**. Run run5 is `make signoff` from a clean clone of commit
+54b1fe9 with an empty build folder. It ran the whole flow to GDS and hand-off views, the
+`signoff` command in both modes and the project's own checks, and its verdict is
+**SIGNOFF FAIL**. Release 1.0 is marked on this revision (see Release below): its figures are
+run5's, and between 54b1fe9 and this revision only documents, run records and the pending
+list changed.
+
+Run5's ECO stage repaired the routed database on extracted wires, but routing the change did
+not fit the working day (the detailed router's pin access alone had run 51 minutes), so the
+round was dropped as the stage is written to and the sign-off judged the detailed route
+without an ECO. Each miss stands in `signoff/pending` with its figure.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock | 850 MHz (1.176 ns) at SS, hold at FF | setup -411.0 ps at SS (2,328 endpoints, 155.0 ns in all), hold -106.8 ps at FF, on extracted parasitics with no repair after routing: **missed** | route-2, 33d9e7a |
-| Clock, after the tree | 850 MHz at SS | +10.4 ps setup at SS, -1.8 ps hold at FF (placement parasitics, propagated clocks) | run4, a4cc32a |
-| Clock, at global route | 850 MHz at SS | -361.6 ps setup at SS, -222.3 ps hold at FF (global-route parasitics, no repair) | run4, a4cc32a |
+| Clock | 850 MHz (1.176 ns) at SS, hold at every corner | setup -196.5 ps at SS (648 of 49,610 endpoints, 37.4 ns in all), met at TT; hold -85.5 ps at SS, -81.4 ps at TT, -78.8 ps at FF (616 endpoints), the same in both modes: **missed** | run5, 54b1fe9 |
+| Clock, at global route | 850 MHz at SS | -104.7 ps setup at SS, -58.9 ps hold at FF (run4: -361.6 and -222.3) | run5, 54b1fe9 |
 | Copy rate at round trip = `COPY_OUTSTANDING` | 1000 lines per 1000 cycles | 1000 at 16 and at 48, also with host reads on the far tier | copy-rate, f597ccd |
 | Host write to both tier ports | at most 12 cycles | 9 cycles | bench `test=latency`, f597ccd |
-| Utilization on the L-shaped core | 52% at the start | 52.1% at the floorplan (netlist cells and SRAMs) | run4, a4cc32a |
-| Die area | at most 59,100 um2 | 241.9 um square bounding box of the L (237.60 um core and 2.16 um margins), 58,525 um2 | run4, a4cc32a |
-| SLVT share of cells | at most 32% | 4.2% after the tree and its repair | run4, a4cc32a |
-| Cells | about 100,000 at `COPY_OUTSTANDING` 16 | 91,345 after scan (ABC's buffers removed), 103,702 placed, 122,178 after the tree and hold repair | run4, a4cc32a |
+| Utilization on the L-shaped core | 52% at the start | 52.1% at the floorplan (netlist cells and SRAMs) | run5, 54b1fe9 |
+| Die area | at most 59,100 um2 | 241.9 um square bounding box of the L (237.60 um core and 2.16 um margins), 58,525 um2 | run5, 54b1fe9 |
+| SLVT share of cells | at most 32% | 4.3% in the final database | run5, 54b1fe9 |
+| Cells | about 100,000 at `COPY_OUTSTANDING` 16 | 91,345 after scan, 103,413 placed, 118,311 in the final database (12,259 hold buffers) | run5, 54b1fe9 |
 | Setup and hold uncertainty | 35 ps, 10 ps | in the SDC of both modes | |
-| Static IR drop | 3% per rail, 3 mW per SRAM | sign-off on route-1's grid: VDD 6.97%, VSS 5.55% at a far queue SRAM: **missed**. New grid, the flow's own estimate on a placed database: VDD 2.21%, VSS 1.94% | route-2, 33d9e7a; run3's placement, 77fcb17 |
-| Layer RC correlation on nets over 20 um | median 5%, 95th percentile 12% | median 34.3%, 95th percentile 85.6% (signal nets 33.4%, 85.9%; clock nets 50.8%, 82.5%): **missed** | route-2, 33d9e7a |
-| Stage margins | no endpoint that meets timing after the tree misses by over 20 ps after routing | 1,979 endpoints miss by more than 20 ps; median loss 1.5 ps, 95th percentile 159.8 ps, worst 605.8 ps: **missed** | route-2, 33d9e7a |
-| Port registers | within 60 um of their pin | every registered port within 60 um | route-2, 33d9e7a |
-| Clock trees | insertion at most 400 ps, flop skew at most 80 ps at SS | insertion 460.7 ps, skew 178.9 ps on extracted wires: **missed** | route-2, 33d9e7a |
-| Global routing | no overflow | 275 overflows after 30 rounds with the new grid: **missed** (route-2 on the old grid: none) | run4, a4cc32a |
-| Detailed routing | no violation | 0 violations after 16 iterations on the old grid; run4's route was unfinished at hand-in | route-2, 33d9e7a |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%), 18 of 20 (90%) | signoff mutants, f597ccd |
-| Coverage | 90% of lines and branches | 100% of 1,086 lines and 540 branches | signoff coverage, f597ccd |
+| Static IR drop | 3% per rail, 3 mW per SRAM | VDD 15.8 mV (2.25%), VSS 13.7 mV (1.95%) in the sign-off's analysis: met | run5, 54b1fe9 |
+| Slew and capacitance | Liberty and SDC limits | 1,209 pins over the 320 ps slew limit at SS (461 at TT, 382 at FF), 3 over their capacitance limit: **missed** | run5, 54b1fe9 |
+| Layer RC correlation on nets over 20 um | median 5%, 95th percentile 12% | median 32.9%, 95th percentile 87.7% on 16,910 nets (signal 32.1%, 88.1%; clock 51.9%, 84.1%): **missed** | run5, 54b1fe9 |
+| Layer RC refit | two fits in a row within 2% per value | run5 against route-2: every resistance within 0.2%, capacitances up to 4.8% (M6): **missed** | run5, 54b1fe9 |
+| Stage margins | no endpoint that meets timing after the tree misses by over 20 ps after routing | 484 endpoints miss by more than 20 ps (median loss 0.1 ps, 95th percentile 71.7 ps, worst 393.8 ps), nearly all on the near queue's bucket registers: **missed** | run5, 54b1fe9 |
+| Port registers | within 60 um of their pin | every registered port within 60 um | run5, 54b1fe9 |
+| Clock trees | insertion at most 400 ps, flop skew at most 80 ps at SS | `clk` flops 288.2 to 413.2 ps on extracted wires: insertion 413.2 ps, skew 125.0 ps: **missed** (route-2: 460.7 and 178.9) | run5, 54b1fe9 |
+| Port registers' clock arrival | within 58.8 ps of the mean at SS | 89.8 ps (195 of 7,127 port registers over): **missed** | run5, 54b1fe9 |
+| Clock slew | 60 ps at clock pins | 151.2 ps at TT on 4 of 23,662 pins: **missed** | run5, 54b1fe9 |
+| Global routing | no overflow | none, in 19 minutes (run4: 275) | run5, 54b1fe9 |
+| Detailed routing | no violation | 0 violations after 13 passes (50,734 after the first), 100 minutes | run5, 54b1fe9 |
+| DRC and LVS | the kit's decks | DRC and LVS groups passed | run5, 54b1fe9 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%), 18 of 20 (90%); the mutants group passed | run5, 54b1fe9 |
+| Coverage | 90% of lines and branches | 100% of 1,086 lines and 540 branches | run5, 54b1fe9 |
 
-Sign-off verdict: none for this revision. Route-1's whole `signoff run` ended in SIGNOFF
-FAIL. Route-2's was cut off by a machine restart; of the groups that had finished, lock,
-placement, size, structure, design, bench, coverage, grid, crossings, equivalence, LVS,
-parasitics, corners, power, gate-level bench, macros and DRC passed, and slack, electrical
-and IR drop had misses.
-
-## Closed and open
+Sign-off groups in run5 (`signoff run --record`, both modes): 24 passed (among them rtl,
+equiv, lvs, drc, routing, grid, crossings, bench, coverage, mutants, gatesim, power, macros,
+sdc, exceptions and goals); slack failed; clocks and electrical open, every miss on the
+pending list; ir failed only because its pending row no longer had a miss under it (the drop
+is met), as did the pending row of setup at TT. The clocks group's misses: port registers off
+the mean clock arrival by 89.8 ps at SS against 58.8 ps (195 of 7,127), and 4 clock pins over
+the 60 ps slew limit at TT (worst 151.2 ps). The pending list of this revision has those two
+empty rows removed.
 
 Closed:
 - Interface specification, plan, integration notes and review table (`doc/`).
@@ -60,42 +70,59 @@ Closed:
   at commit 0857089. One later change, with its reason from the sign-off's RTL comparison:
   the copy read tracker is sized from the copier table (f597ccd, review row DR-15).
 - Logic equivalence with the RTL: synthesis keeps every flop's RTL name, and the sign-off's
-  RTL comparison proves every register and SRAM input of the final netlist (route-2).
+  RTL comparison and equivalence groups pass on the final netlist (run5).
 - Self-checking testbench with a reference model, twelve runs; 28 of 30 mutants and 18 of
   20 control mutants caught; 100% line and branch coverage, in CI.
 - Copy rate at both ends of the copier table (review finding DR-10, run copy-rate).
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS with a database per
-  stage: L-shaped floorplan, pins by interface, SRAMs in facing pairs, power grid to M9,
-  scan chains stitched by placement, port registers pulled to their edge, clock gates cloned
-  per flop group, clock trees on the fitted RC, hold repair at FF, global and detailed
-  routing on M2 to M7, an ECO stage on extracted wires, fill, GDS and hand-off views.
+  stage: L-shaped floorplan, pins by interface in data-flow order, SRAMs in facing pairs,
+  power grid to M9, scan chains stitched by placement, port registers pulled to their edge,
+  clock gates cloned per flop group, enable trees on the copier stall, clock trees on the
+  fitted RC, hold repair at FF, global and detailed routing on M2 to M7, an ECO stage on
+  extracted wires, fill, GDS and hand-off views (`make handoff`, run5).
+- Routing: no global-route overflow and a clean detailed route, with the sign-off's routing
+  group passing (run5).
+- Static IR drop: the redesigned grid (M8 and M9 at 10.8 um, M7 straps over the SRAMs) reads
+  2.25% and 1.95% in the sign-off's analysis (run5), against 6.97% and 5.55% on the old grid
+  (route-2). The flow's own estimate on a placed database had read 2.21% and 1.93% (trial
+  grid-2).
 - 16 scan chains, one clock each; the scan shift simulation passes through every chain and
   fails on a cut chain (`make scan-shift`, `make scan-shift-fails`).
-- A power grid whose own estimate meets 3% on a placed database (`make ir-map`, run3's
-  record), with the drop budget in the flow document.
 
 Open, by class (figures in `signoff/pending`):
-- Routing of the new grid: global routing leaves 275 overflows and the detailed route had
-  not converged at hand-in (run4). The new M5 and M7 straps over the far queue's SRAMs meet
-  the port registers and hold buffers that crowd the far corner.
-- Setup: -411.0 ps at SS on route-2, and no run has yet carried the ECO stage to the end.
-  The worst wires detour through the far port's edge.
-- Hold: -106.8 ps at FF on route-2.
-- Electrical: 2,679 pins over the 320 ps slew limit, 53 over their capacitance limit
-  (route-2).
-- IR drop: the new grid has no sign-off figure yet.
-- Own checks: stage margins, layer RC correlation, clock insertion and flop skew (route-2
-  figures above). Trial tree-c1 traced the late clock tail to four gate-tree nets that the
-  router detours round the far corner.
-- The copier stall's enable trees (trial stall-1) close the stall's paths by 40 ps on the
-  estimate, against 22 ps without them. The flow has them from commit d431d9e on, after
-  run4's commit, so no routed run has used them yet.
-- The far corner itself: the far pins that face the far queue have no room within 60 um but
-  the queue's pin channels and the 13 um port column (runs route-2 and run3).
+- Setup: -196.5 ps at SS on run5's routed database, with no ECO. The worst paths are
+  sizing misses after routing (an `AOI22x1` into 21 fF at 403 ps of slew on the copier's
+  path into the near queue's bucket index), the kind that the ECO's repair fixed on its own
+  estimate (+21.9 ps) before its routing step was stopped.
+- Hold: -78.8 ps at FF (616 endpoints) to -85.5 ps at SS on run5; the ECO's repair put in
+  1,469 hold buffers that were not routed.
+- Electrical: 1,209 pins over the 320 ps slew limit at SS, 3 over their capacitance limit
+  (run5, no repair after routing).
+- The ECO's routing step: the detailed router's pin access over the whole design took more
+  than 51 minutes for 30,000 of about 70,000 instance groups in run5, so a round does not fit
+  a `make signoff` run as written.
+- Own checks on run5's final database: stage margins (484 endpoints, against 1,979 in
+  route-2), layer RC correlation (32.9% and 87.7%, a spread from net to net that comes with
+  routed detours), clock insertion (413.2 ps) and flop skew (125.0 ps). Port registers pass.
+- Layer RC: the fit of run5 and route-2's differ by up to 4.8% (M6 capacitance), against the
+  2% that two fits in a row must meet.
 
-Not run or not checked: `make signoff` to its end (run4 was in detailed routing at hand-in),
-the ECO stage, `make handoff` on a final database of the current flow, and the sign-off's
-IR drop on the new grid.
+Not run or not checked: an ECO routed to the end, and a second `make signoff` run on the same
+commit.
+
+## Release
+
+Release 1.0 is the design and flow of commit 54b1fe9 as run5 built and judged it, with the
+documents, run records and pending list of this revision, which describe that run. After
+54b1fe9 only documents, run records, pictures and the pending list changed; the RTL,
+constraints, flow, scripts, Makefile and sign-off configuration are the same (`git diff --stat
+54b1fe9 -- rtl tb constraints flow scripts model Makefile signoff/batfish_pme.toml
+signoff/batfish_pme.limits.toml` is empty). The release is **not signed off**: run5's
+verdict is SIGNOFF FAIL, with the open classes listed above.
+
+`signoff run signoff/batfish_pme.toml --release` ran on run5's build beside its sign-off run
+(4 jobs, started at 19:49, before the pending list was brought to run5's figures):
+had not finished when this revision was committed (its timing audit at SS was still running).
 
 ## Tools
 
