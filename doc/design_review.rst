@@ -85,8 +85,10 @@ exist yet is marked open.
        estimate from 944 to 74 overflows. Global routing after the tree ended with no
        overflow in route-1 and route-2, but left 275 in run4 on the redesigned power grid.
        Trial grid-2 traced a third of run4's congestion estimate to the grid, and found the
-       far read-data pins behind the far queue among the overflowing nets; commit 54b1fe9
-       moves them to face the corridor, which no routed run has judged yet (open)
+       far read-data pins behind the far queue among the overflowing nets. Commit 54b1fe9
+       moves them to face the corridor, and run5 then had 97 overflows in the estimate, none
+       after global routing and a clean detailed route, with the sign-off's routing group
+       passing
    * - DR-10
      - serious
      - A table entry is held for the round trip plus the copier's own stages, so a table of
@@ -117,16 +119,17 @@ exist yet is marked open.
        route-1's sign-off failed its port skew item (78.0 ps against 58.8 ps, 102 of 7,226
        port registers) and missed output setup by 43.1 ps, both worst at
        ``u_pipeline.s3_data_q[39]``, a gated flop that drives ``scan_out[1]``. Route-2's
-       sign-off run ended before that group (open)
+       sign-off run ended before that group. Run5's sign-off met output setup but read
+       89.8 ps of port skew at SS (195 of 7,127 port registers over 58.8 ps) (open)
    * - DR-13
      - minor
      - About 1,900 SRAM inputs need hold cells at FF that the area estimate left out.
      - Hold cells are in the area estimate; the derate direction at FF is stated in the
        constraints.
      - run cts-3: 12,758 hold buffers for 6,262 endpoints, about 950 of them SRAM inputs
-       and 2,600 port input registers. Route-2 put in 11,781 (1,368 at SRAM inputs) and run4
-       15,934 (1,729), and the cells after repair stood at 117,931 and 122,178 against the
-       planned 100,000 (open)
+       and 2,600 port input registers. Route-2 put in 11,781 (1,368 at SRAM inputs), run4
+       15,934 (1,729) and run5 12,259 (1,215), and the cells after repair stood at 117,931,
+       122,178 and 118,311 against the planned 100,000 (open)
    * - DR-14
      - minor
      - A rectangle with the notch blocked reads the wrong utilization.

@@ -322,13 +322,10 @@ Budgets
    * - Static IR drop
      - 3% per rail, with 3 mW per SRAM
 
-These are the plan's targets, and the timing and IR ones are not met on a routed database
-yet. Route-2, the last routed run, read -411.0 ps of setup at SS and -106.8 ps of hold at FF
-on extracted parasitics, with no repair after routing, and its sign-off read 6.97% of drop on
-``VDD`` on route-1's power grid. The grid that the flow builds now reads 2.21% on ``VDD`` and
-1.93% on ``VSS`` in the flow's own estimate on run4's placement (trial grid-2), but has no
-routed figure, because run4 was still in detailed routing at hand-in. Run4 counted 122,178
-cells after the tree and its hold repair, 4.2% of them SLVT, on a die of 58,525 um2. Run
-copy-rate held 1000 lines per 1000 cycles at ``COPY_OUTSTANDING`` 16 and 48, and the
-sign-off's bench measured a write latency of 9 cycles (route-1's record). The run records
+These are the plan's targets. On run5, the routed run of release 1.0, the static IR drop is
+met (2.25% on ``VDD`` and 1.95% on ``VSS`` in the sign-off's analysis), and timing is not:
+-196.5 ps of setup at SS and -85.5 ps of hold, on extracted parasitics with no repair after
+routing. Run5 counted 118,311 cells in the final database, 4.3% of them SLVT, on a die of
+58,525 um2. Run copy-rate held 1000 lines per 1000 cycles at ``COPY_OUTSTANDING`` 16 and 48,
+and the sign-off's bench measured a write latency of 9 cycles. The run records
 hold every figure with its run (Batfish-PME runs).
