@@ -361,7 +361,9 @@ placer's buffers and gets a planned tree instead: its loads are split in halves 
 holds at most 12 pins within 30 um, each group gets a ``BUFx4`` at its centroid (or at its
 nearest pin where the centroid falls on a macro, halo or pin channel), and the buffers are
 grouped again by count up to the logic driver. Trial stall-1 took the stall's worst path
-after repair from +22.2 to +40.3 ps on the estimate; no routed run has used the trees yet.
+after repair from +22.2 to +40.3 ps on the estimate. Run5 is the first routed run with the
+trees (12 enable nets, 61 buffers). Its worst setup paths end on the near queue's bucket
+registers, not on clock gate enables.
 
 Repair then spreads the tie cells, fixes slew, capacitance and fanout with 20% margin on the
 limits, and repairs setup with the 20 ps margin below, using LVT and SLVT sizes. Detailed
