@@ -63,6 +63,8 @@ the mean clock arrival by 89.8 ps at SS against 58.8 ps (195 of 7,127), and 4 cl
 the 60 ps slew limit at TT (worst 151.2 ps). The pending list of this revision has those two
 empty rows removed.
 
+## Closed and open
+
 Closed:
 - Interface specification, plan, integration notes and review table (`doc/`).
 - Murphi models of the ordering rules (`make model`, outside CI): no counterexample.
@@ -106,6 +108,8 @@ Open, by class (figures in `signoff/pending`):
   routed detours), clock insertion (413.2 ps) and flop skew (125.0 ps). Port registers pass.
 - Layer RC: the fit of run5 and route-2's differ by up to 4.8% (M6 capacitance), against the
   2% that two fits in a row must meet.
+- The copy-rate bench at `COPY_OUTSTANDING` 48 fails under the Verilator 5.032 of the Debian
+  package and passes under 5.046 (run copy-rate's record); the cause is not found.
 
 Not run or not checked: an ECO routed to the end, and a second `make signoff` run on the same
 commit.
