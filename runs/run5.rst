@@ -162,6 +162,19 @@ revision. The record step wrote its 19 figures to ``runs/signoff.csv`` (power 20
 setup -0.197 ns, hold -0.086 ns). The timing audit at SS took most of the run: the group
 ended 5,283 s after the start.
 
+Release run
+-----------
+
+``signoff run signoff/batfish_pme.toml --release`` ran on the same build from 19:49, beside
+the sign-off run, with 4 jobs and the pending list of commit 54b1fe9. It took 7,000 s and
+ended::
+
+    SIGNOFF FAIL batfish_pme (not signed off): 25 passed; failed: ir, slack, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A release run excuses no pending item, so the open clocks and electrical groups fail there
+too, on the same figures.
+
 Own checks
 ----------
 
@@ -192,13 +205,21 @@ Own checks
    * - floorplan check
      - passed
      - ``make floorplan-check`` on the final database, in ``make signoff``
-   * - scan shift, four-state and their failing cases
-     - not finished when this record was written
-     - ``make signoff`` was running them
+   * - scan shift and its failing case
+     - passed
+     - Icarus shift through all 16 chains (23,662 scan flops) of the final netlist; the cut
+       chain fails as it must
+   * - four-state and its failing case
+     - passed
+     - no control output unknown after reset from all-X registers
 
-Port registers, clock trees, stage margins and layer RC correlation were also run by hand on
-the same final database while the sign-off ran (same scripts, same files); the figures above
-are from those runs.
+Port registers, clock trees, stage margins and layer RC correlation ran in ``make signoff``
+on the final database; their figures above are from the same scripts run by hand on the same
+files while the sign-off ran, which gave the same results.
+
+``make signoff`` ended at 21:48 with::
+
+    signoff: 7 passed, 4 failed: signoff clock-trees stage-margins rc-correlation
 
 Before and after
 ----------------

@@ -125,8 +125,9 @@ signoff/batfish_pme.limits.toml` is empty). The release is **not signed off**: r
 verdict is SIGNOFF FAIL, with the open classes listed above.
 
 `signoff run signoff/batfish_pme.toml --release` ran on run5's build beside its sign-off run
-(4 jobs, started at 19:49, before the pending list was brought to run5's figures):
-had not finished when this revision was committed (its timing audit at SS was still running).
+(4 jobs, started at 19:49, with the pending list as it stood before run5, which a release run
+does not excuse anyway) and ended in **SIGNOFF FAIL**: 25 groups passed; ir, slack, clocks and
+electrical failed, on the same items as run5's own sign-off run.
 
 ## Tools
 
