@@ -38,6 +38,7 @@ SRAMs (7,022 um2).
      - 0
      - not run
      - not run
+     - not run
      - 16,692
    * - trial-3
      - 1eea3d9 (``COPY_OUTSTANDING`` 16)

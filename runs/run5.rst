@@ -1,5 +1,5 @@
 Run run5: make signoff with the tier pins in data-flow order and the sram_m7 grid
-================================================================================
+=================================================================================
 
 Run5 is ``make signoff`` from a clean clone of commit 54b1fe9 with an empty build folder, 11
 threads, started at 15:11. Against run4 it changes two things: each tier's pins are in
