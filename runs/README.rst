@@ -241,6 +241,7 @@ SRAMs (7,022 um2).
      - 97 in the estimate; 0 after global route
      - 0 (sign-off drc group passed)
      - 17,776
+
 Each run that decided something has a record beside this table: ``trial-1.rst``,
 ``trial-3.rst`` (which also covers trial-2), ``place-9ae7c17.rst``, ``cts-1.rst`` (runs cts-1
 to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement), ``tree-trials.rst`` (tree-c1 and stall-1), ``run4.rst``, ``grid-2.rst`` and ``run5.rst``. From cts-2 on, timing is with propagated clocks at SS for
