@@ -1,14 +1,14 @@
 # Batfish-PME timing ECO on the routed database
 
-# A round takes about 45 minutes on this block (extraction, repair, and the
-# incremental global and detailed route), so make signoff allows one
-set eco_max_rounds 1
+set eco_max_rounds 2
 set eco_hold_buffer_percent 10
 set eco_route_attempts 2
 
-# The router's freed memory stays with the thread arena that held it, and
-# with one arena per thread that came to 15 GB on this block
-set eco_route_environment {MALLOC_ARENA_MAX=2}
+# The router keeps the C library's default of one memory arena per thread.
+# With two arenas its eleven threads waited on each other: pin access of the
+# changed design ran 51 minutes for 30,000 of about 70,000 instance groups,
+# against 9 minutes for all of them in the detailed route stage.
+set eco_route_environment {}
 
 # A round gains when one of these moves by more than its step
 set eco_gain_setup_ps 2.0
@@ -316,7 +316,9 @@ proc eco_repair_session {input label round {forced ""}} {
     eco_snapshot
     set cells_before [llength [[ord::get_db_block] getInsts]]
     global_route -start_incremental -congestion_iterations 5 -allow_congestion
-    repair_design -max_utilization $::max_utilization
+    # The changed nets are priced on placement estimates, while the routed
+    # wires around them detour, so the routed stage's slew and load margins hold
+    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin -max_utilization $::max_utilization
     eco_repair_timing -setup -setup_margin $::setup_margin -max_utilization $::max_utilization
     # Reaching the buffer limit ends the hold repair with an error after the
     # buffers are in. The round goes on with them, and the next round sees
