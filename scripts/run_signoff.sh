@@ -23,14 +23,22 @@ step() {
 }
 
 # layout and views; nothing after this can run without them
-step flow make final gds handoff THREADS="$threads"
+# The seven view sessions take 4 threads each, so three run side by side.
+step flow make final THREADS="$threads"
+step views make -j 3 gds handoff THREADS="$threads"
 [ -f "$final.odb" ] && [ -f "$final.gds" ] || { echo "signoff: no final database or GDS, so nothing else can run"; exit 1; }
 
-# the command, every check group, both modes
-step signoff signoff run signoff/batfish_pme.toml -j "$threads" --record --out build/signoff/full
+# The command, every check group in both modes, runs in the background
+# beside the own checks, which need a thread or two each. Its output is
+# printed when it ends.
+mkdir -p build/signoff
+signoff_log=build/signoff/full.log
+echo "signoff: step signoff: signoff run signoff/batfish_pme.toml -j $threads --record --out build/signoff/full (output in $signoff_log)"
+signoff run signoff/batfish_pme.toml -j "$threads" --record --out build/signoff/full > "$signoff_log" 2>&1 &
+signoff_pid=$!
 
 # what the command doesn't measure
-step floorplan make floorplan-check CHECK_DB="$final.odb" THREADS=4
+step floorplan make floorplan-check CHECK_DB="$final.odb" THREADS=2
 step scan-shift make scan-shift SCAN_NETLIST="$final.v"
 step scan-shift-fails make scan-shift-fails SCAN_NETLIST="$final.v"
 step four-state make four-state
@@ -39,6 +47,18 @@ step port-registers make port-registers
 step clock-trees make clock-trees
 step stage-margins make stage-margins
 step rc-correlation make rc-correlation
+
+wait "$signoff_pid"
+signoff_status=$?
+cat "$signoff_log"
+if [ "$signoff_status" -eq 0 ]; then
+  echo "signoff: step signoff passed"
+  passed=$((passed + 1))
+else
+  echo "signoff: step signoff FAILED"
+  failed=$((failed + 1))
+  failures+=("signoff")
+fi
 
 echo "signoff: $passed passed, $failed failed${failures:+: ${failures[*]}}"
 [ "$failed" -eq 0 ]
