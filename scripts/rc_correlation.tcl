@@ -1,11 +1,14 @@
 # Pre-route wire delay against extracted wire delay on the long nets of a routed database
 #
 # [RC_DB=DATABASE] [RC_SPEF=SPEF] [RC_LAYER_RC=FILE] [RC_SDC=FILE] [RC_REPORT=FILE]
+# [RC_ESTIMATE=placement|global_route]
 #     openroad -no_init -exit -threads 2 scripts/rc_correlation.tcl
 #
 # Without RC_SPEF the timing side reads a SPEF extracted here and written
 # beside the report. The database is extracted here in either case, for the
 # per-net resistance and capacitance that explain the worst nets.
+# RC_ESTIMATE=global_route routes the database again as the global route
+# stage does and judges estimate_parasitics -global_routing instead.
 
 set database [expr {[info exists ::env(RC_DB)] ? $::env(RC_DB) : "build/batfish_pme/16_final.odb"}]
 set spef_given [expr {[info exists ::env(RC_SPEF)] ? $::env(RC_SPEF) : ""}]
@@ -13,6 +16,8 @@ set layer_rc [expr {[info exists ::env(RC_LAYER_RC)] ? $::env(RC_LAYER_RC) : "fl
 set sdc [expr {[info exists ::env(RC_SDC)] ? $::env(RC_SDC) : "constraints/batfish_pme_func.sdc"}]
 set report [expr {[info exists ::env(RC_REPORT)] ? $::env(RC_REPORT) : "build/batfish_pme/rc_correlation.rpt"}]
 set kit_setup [expr {[info exists ::env(KIT_SETUP)] ? $::env(KIT_SETUP) : "build/kit/asap7.tcl"}]
+set estimate_mode [expr {[info exists ::env(RC_ESTIMATE)] ? $::env(RC_ESTIMATE) : "placement"}]
+set block_setup flow/batfish_pme/setup.tcl
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set spef [expr {$spef_given ne "" ? $spef_given : "[file rootname $report].spef"}]
 set min_length 20.0
@@ -32,7 +37,8 @@ proc correlation_fail {message} {
     exit 1
 }
 
-foreach file [list $database $layer_rc $sdc $kit_setup $rules {*}[expr {$spef_given ne "" ? [list $spef_given] : {}}]] {
+if {$estimate_mode ni {placement global_route}} { correlation_fail "RC_ESTIMATE must be placement or global_route, not $estimate_mode" }
+foreach file [list $database $layer_rc $sdc $kit_setup $rules $block_setup {*}[expr {$spef_given ne "" ? [list $spef_given] : {}}]] {
     if {![file readable $file]} { correlation_fail "$file is missing" }
 }
 
@@ -48,6 +54,7 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
 
 # routed length per layer and cuts of one net
@@ -90,7 +97,7 @@ proc net_routing {wire} {
 
 # routing levels: M1 to M3 low, M4 and M5 middle, M6 up high
 set layer_group [dict create]
-foreach layer [[ord::get_db_tech] getLayers] {
+foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
     set level [$layer getRoutingLevel]
     dict set layer_group [$layer getName] [expr {$level <= 3 ? 0 : ($level <= 5 ? 1 : 2)}]
@@ -195,9 +202,113 @@ proc wire_delays {} {
 
 # pre-route estimate with the fitted wire RC
 source $layer_rc
-estimate_parasitics -placement
-set estimated [wire_delays]
 set scene [sta::cmd_scene]
+if {$estimate_mode eq "placement"} {
+    estimate_parasitics -placement
+} else {
+    # The global router skips every net that has a wire and counts its shapes
+    # as used tracks, so the detailed wires go now that extraction has read
+    # them. The detailed router's access points go too, because the global
+    # route stage runs before pin access and places pins by their shapes. An
+    # access pattern index past every pattern leaves an instance without any.
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    foreach inst [$block getInsts] {
+        $inst setPinAccessIdx 1000000
+        foreach term [$inst getITerms] { $term clearPrefAccessPoints }
+    }
+    foreach term [$block getBTerms] {
+        foreach pin [$term getBPins] {
+            foreach point [$pin getAccessPoints] { odb::dbAccessPoint_destroy $point }
+        }
+    }
+
+    # global route as in the global route stage
+    source $block_setup
+    set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+    set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $global_route_adjustment
+    file mkdir [file dirname $report]
+    set groute_log [file rootname $report].groute.log
+    utl::teeFileBegin $groute_log
+    global_route -allow_congestion -congestion_iterations 30 -verbose
+    utl::teeFileEnd
+    set channel [open $groute_log]
+    set groute_text [read $channel]
+    close $channel
+    set groute_overflow [lindex [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+ /\s+\d+ /\s+(\d+)} $groute_text] end]
+    set groute_wirelength [lindex [regexp -all -inline {Total wirelength: (\d+) um} $groute_text] end]
+    if {$groute_overflow eq "" || $groute_wirelength eq ""} { correlation_fail "the global route wrote no congestion report" }
+    estimate_parasitics -global_routing
+
+    # fitted RC per um of each routing layer and per cut
+    set layer_level [dict create]
+    set layer_rc_values [dict create]
+    set cut_resistance [dict create]
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        dict set layer_level [$layer getName] [$layer getRoutingLevel]
+        dict set layer_rc_values [$layer getName] [list [expr {1e-6 * [est::layer_resistance $layer $scene]}] \
+            [expr {1e9 * [est::layer_capacitance $layer $scene]}]]
+        if {[$layer getUpperLayer] ne "NULL"} {
+            dict set cut_resistance [$layer getName] [est::layer_resistance [$layer getUpperLayer] $scene]
+        }
+    }
+    set min_level [dict get $layer_level $min_signal_layer]
+
+    # Length per layer group, cuts, resistance and capacitance of each long
+    # net's global route. Each cell pin joins the route through one cut from
+    # its M1 shape and a wire on M2 to the centre of its gcell. Neither is
+    # among the segments, so the cut is counted per pin here, and the wire's
+    # length follows later from the rest of the estimate's wire capacitance.
+    set segments [file rootname $report].segments
+    write_global_route_segments $segments
+    set pin_cut_resistance [est::layer_resistance [[$tech findLayer $min_signal_layer] getLowerLayer] $scene]
+    set channel [open $segments]
+    set name ""
+    while {[gets $channel line] >= 0} {
+        if {$line in {( )}} continue
+        if {[llength $line] != 6} {
+            set name [expr {[dict exists $long_nets $line] ? $line : ""}]
+            if {$name ne ""} {
+                dict set long_nets $name groute [dict create length 0.0 groups {0.0 0.0 0.0} cuts 0 resistance 0.0 capacitance 0.0]
+            }
+            continue
+        }
+        if {$name eq ""} continue
+        lassign $line x1 y1 layer1 x2 y2 layer2
+        set route [dict get $long_nets $name groute]
+        if {$layer1 eq $layer2} {
+            set length [expr {(abs($x2 - $x1) + abs($y2 - $y1)) / $unit}]
+            set group [dict get $layer_group $layer1]
+            set groups [dict get $route groups]
+            lset groups $group [expr {[lindex $groups $group] + $length}]
+            dict set route groups $groups
+            dict set route length [expr {[dict get $route length] + $length}]
+            lassign [dict get $layer_rc_values $layer1] resistance_per_um capacitance_per_um
+            dict set route resistance [expr {[dict get $route resistance] + $length * $resistance_per_um}]
+            dict set route capacitance [expr {[dict get $route capacitance] + $length * $capacitance_per_um}]
+        } else {
+            set lower [expr {min([dict get $layer_level $layer1], [dict get $layer_level $layer2])}]
+            if {$lower < $min_level} continue
+            set lower_layer [[$tech findRoutingLayer $lower] getName]
+            dict incr route cuts [expr {abs([dict get $layer_level $layer1] - [dict get $layer_level $layer2])}]
+            dict set route resistance [expr {[dict get $route resistance] + [dict get $cut_resistance $lower_layer]}]
+        }
+        dict set long_nets $name groute $route
+    }
+    close $channel
+    dict for {name record} $long_nets {
+        if {![dict exists $record groute]} continue
+        set pins 0
+        foreach term [[dict get $record net] getITerms] {
+            if {![[[$term getInst] getMaster] isBlock]} { incr pins }
+        }
+        dict set long_nets $name groute cuts [expr {[dict get $record groute cuts] + $pins}]
+        dict set long_nets $name groute resistance [expr {[dict get $record groute resistance] + $pins * $pin_cut_resistance}]
+    }
+}
+set estimated [wire_delays]
 set wire_rc(signal) [list [expr {1e-6 * [est::wire_signal_resistance $scene]}] [expr {1e9 * [est::wire_signal_capacitance $scene]}]]
 set wire_rc(clock) [list [expr {1e-6 * [est::wire_clk_resistance $scene]}] [expr {1e9 * [est::wire_clk_capacitance $scene]}]]
 
@@ -218,6 +329,10 @@ dict for {name record} $long_nets {
     }
     if {![dict exists $extracted $name] || ![dict exists $estimated $name]} {
         dict lappend skipped "not in the timing graph" $name
+        continue
+    }
+    if {$estimate_mode eq "global_route" && ![dict exists $record groute]} {
+        dict lappend skipped "no global route" $name
         continue
     }
     set sinks [dict get $extracted $name sinks]
@@ -248,18 +363,41 @@ dict for {name record} $long_nets {
     }
 
     # Steiner length from the estimate's wire capacitance, which is the
-    # capacitance per um of the net's wire RC times the tree length
+    # capacitance per um of the net's wire RC times the tree length. The
+    # global-route estimate has its own length, and its R and C per um
+    # follow the layers and cuts of its route.
     set class [dict get $record class]
     set wire [dict get $record wire]
-    lassign $wire_rc($wire) resistance_per_um capacitance_per_um
     set length [dict get $record length]
-    set steiner [expr {1e15 * [dict get $estimated $name wire_cap] / $capacitance_per_um}]
+    set wire_cap [expr {1e15 * [dict get $estimated $name wire_cap]}]
+    if {$estimate_mode eq "placement"} {
+        lassign $wire_rc($wire) resistance_per_um capacitance_per_um
+        set steiner [expr {$wire_cap / $capacitance_per_um}]
+    } elseif {[dict exists $record groute] && [dict get $record groute length] > 0} {
+        lassign [dict get $layer_rc_values $min_signal_layer] pin_resistance_per_um pin_capacitance_per_um
+        set pin_wires [expr {max(0.0, ($wire_cap - [dict get $record groute capacitance]) / $pin_capacitance_per_um)}]
+        set steiner [expr {[dict get $record groute length] + $pin_wires}]
+        set resistance_per_um [expr {([dict get $record groute resistance] + $pin_wires * $pin_resistance_per_um) / $steiner}]
+        set capacitance_per_um [expr {$wire_cap / $steiner}]
+        set group [dict get $layer_group $min_signal_layer]
+        dict set record groute groups [lreplace [dict get $record groute groups] $group $group \
+            [expr {[lindex [dict get $record groute groups] $group] + $pin_wires}]]
+    } else {
+        set steiner 0.0
+    }
     set item [dict create name $name class $class wire $wire length $length steiner $steiner sinks [expr {[llength $sinks] / 2}] \
         cuts [dict get $record cuts] groups [dict get $record groups] extracted $far_delay estimated $estimate \
         elmores [list $far_elmore $estimate_elmore] far $far \
         error [expr {($estimate - $far_delay) / $far_delay}] \
         resistance_per_um [expr {[dict get $record resistance] / $length}] \
         capacitance_per_um [expr {[dict get $record capacitance] / $length}]]
+    if {$steiner > 0} {
+        dict set item estimate_rc [list $resistance_per_um $capacitance_per_um]
+    }
+    if {[dict exists $record groute]} {
+        dict set item groute_cuts [dict get $record groute cuts]
+        dict set item groute_groups [dict get $record groute groups]
+    }
 
     # the delay ratio as logs: detour counted twice (wire R and C), R and C
     # per um of routed wire, and the rest (tree shape, sink position, pins)
@@ -322,9 +460,28 @@ file mkdir [file dirname $report]
 set time_unit [sta::unit_scale_abbreviation time]s
 set lines {}
 lappend lines "Layer RC correlation: [file tail $database] at SS, pre-route estimate against extraction"
-lappend lines "Estimate: estimate_parasitics -placement after $layer_rc, clocks propagated"
-lappend lines [format "  signal wire %.2f ohm/um, %.4f fF/um, for signal nets and leaf clock nets" {*}$wire_rc(signal)]
-lappend lines [format "  clock wire %.2f ohm/um, %.4f fF/um, for trunk clock nets" {*}$wire_rc(clock)]
+if {$estimate_mode eq "placement"} {
+    lappend lines "Estimate: estimate_parasitics -placement after $layer_rc, clocks propagated"
+    lappend lines [format "  signal wire %.2f ohm/um, %.4f fF/um, for signal nets and leaf clock nets" {*}$wire_rc(signal)]
+    lappend lines [format "  clock wire %.2f ohm/um, %.4f fF/um, for trunk clock nets" {*}$wire_rc(clock)]
+} else {
+    lappend lines "Estimate: estimate_parasitics -global_routing after $layer_rc, clocks propagated"
+    lappend lines "  global_route as in the global route stage (signals $min_signal_layer-$max_signal_layer, clocks $min_clock_layer-$max_signal_layer,\
+ adjustment $global_route_adjustment, up to 30 congestion iterations)"
+    lappend lines "  on the database's placement without its detailed wires and access points: $groute_wirelength um, $groute_overflow overflows"
+    set values {}
+    for {set level $min_level} {$level <= [dict get $layer_level $max_signal_layer]} {incr level} {
+        set layer [$tech findRoutingLayer $level]
+        lappend values [format "%s %.2f/%.4f" [$layer getName] {*}[dict get $layer_rc_values [$layer getName]]]
+    }
+    lappend lines "  layer ohm/um and fF/um: [join $values {, }]"
+    set values [list [format "%s %.2f" [[[$tech findLayer $min_signal_layer] getLowerLayer] getName] $pin_cut_resistance]]
+    for {set level $min_level} {$level < [dict get $layer_level $max_signal_layer]} {incr level} {
+        set layer [$tech findRoutingLayer $level]
+        lappend values [format "%s %.2f" [[$layer getUpperLayer] getName] [dict get $cut_resistance [$layer getName]]]
+    }
+    lappend lines "  ohm per cut: [join $values {, }]"
+}
 lappend lines "Extraction: [expr {$spef_given ne "" ? $spef_given : "$spef, extracted here"}] ([file tail $rules])"
 lappend lines "Wire delay at a sink: the timing graph's wire arc from the driver pin to the sink pin, the later of"
 lappend lines "  rise and fall, without the SDC's net derate. Each net is judged at its far sink, the sink with"
@@ -370,7 +527,8 @@ foreach low [concat -1e9 $edges] high [concat $edges 1e9] {
     lappend lines $row
 }
 
-lappend lines "" "Routed length over Steiner length"
+set estimate_length [expr {$estimate_mode eq "placement" ? "Steiner" : "global-route"}]
+lappend lines "" "Routed length over $estimate_length length"
 lappend lines [format "%-8s %7s %7s %7s %7s %9s %9s" class nets p5 median p95 "over 1.1" "over 1.25"]
 foreach class $classes {
     set ratios [dict get $figures($class) ratios]
@@ -383,6 +541,42 @@ foreach class $classes {
     lappend lines [format "%-8s %7d %7.3f %7.3f %7.3f %8.1f%% %8.1f%%" $class [llength $ratios] [percentile $ratios 0.05] \
         [percentile $ratios 0.5] [percentile $ratios 0.95] [expr {100.0 * $over(1.1) / [llength $ratios]}] \
         [expr {100.0 * $over(1.25) / [llength $ratios]}]]
+}
+
+# Cuts and layers that the global route chose against the detailed route's,
+# and the R and C per um that follow from them
+if {$estimate_mode eq "global_route"} {
+    lappend lines "" "Global route against the detailed route, per net: median (95th percentile)"
+    lappend lines [format "%-8s %7s %15s %15s %15s %15s %15s" class nets "cuts ratio" "M1-M3 share" "M6 up share" "ohm/um" "fF/um"]
+    lappend lines [format "%-8s %7s %15s %15s %15s %15s %15s" "" "" "routed / groute" "routed  groute" "routed  groute" "extr    est" "extr    est"]
+    foreach class $classes {
+        set cut_ratios {}
+        set shares {{} {} {} {}}
+        set rc {{} {} {} {}}
+        foreach item $members($class) {
+            if {![dict exists $item estimate_rc]} continue
+            if {[dict get $item groute_cuts] > 0} { lappend cut_ratios [expr {double([dict get $item cuts]) / [dict get $item groute_cuts]}] }
+            set routed_groups [dict get $item groups]
+            set groute_groups [dict get $item groute_groups]
+            foreach column {0 1 2 3} value [list [expr {[lindex $routed_groups 0] / [dict get $item length]}] \
+                [expr {[lindex $groute_groups 0] / [dict get $item steiner]}] [expr {[lindex $routed_groups 2] / [dict get $item length]}] \
+                [expr {[lindex $groute_groups 2] / [dict get $item steiner]}]] {
+                lset shares $column [concat [lindex $shares $column] [list $value]]
+            }
+            foreach column {0 1 2 3} value [list [dict get $item resistance_per_um] [lindex [dict get $item estimate_rc] 0] \
+                [dict get $item capacitance_per_um] [lindex [dict get $item estimate_rc] 1]] {
+                lset rc $column [concat [lindex $rc $column] [list $value]]
+            }
+        }
+        if {![llength $cut_ratios]} continue
+        set row [format "%-8s %7d %6.2f (%6.2f)" $class [llength [lindex $rc 0]] [percentile $cut_ratios 0.5] [percentile $cut_ratios 0.95]]
+        foreach column {0 2} {
+            append row [format " %6.0f%% %6.0f%%" [expr {100 * [percentile [lindex $shares $column] 0.5]}] \
+                [expr {100 * [percentile [lindex $shares [expr {$column + 1}]] 0.5]}]]
+        }
+        append row [format " %7.1f %7.1f %7.3f %7.3f" {*}[lmap values $rc { percentile $values 0.5 }]]
+        lappend lines $row
+    }
 }
 
 # Which term spreads the error. The log of the extracted over the estimated
@@ -412,10 +606,18 @@ proc net_columns {item} {
     set ratio -
     if {$steiner > 0} { set ratio [format %.2f [expr {$length / $steiner}]] }
     set shares [join [lmap value [dict get $item groups] { expr {round(100 * $value / $length)} }] /]
-    return [format "%-34s %7.1f %7.1f %5s %5d %5d %11s" [dict get $item name] $length $steiner $ratio \
+    set columns [format "%-34s %7.1f %7.1f %5s %5d %5d %11s" [dict get $item name] $length $steiner $ratio \
         [dict get $item sinks] [dict get $item cuts] $shares]
+    if {$::estimate_mode eq "global_route"} {
+        set shares -
+        if {$steiner > 0} { set shares [join [lmap value [dict get $item groute_groups] { expr {round(100 * $value / $steiner)} }] /] }
+        append columns [format " %6s %11s" [expr {[dict exists $item groute_cuts] ? [dict get $item groute_cuts] : "-"}] $shares]
+    }
+    return $columns
 }
-set net_header [format "%-34s %7s %7s %5s %5s %5s %11s" net routed steiner ratio sinks cuts layers]
+set net_header [format "%-34s %7s %7s %5s %5s %5s %11s" net routed \
+    [expr {$estimate_mode eq "placement" ? "steiner" : "groute"}] ratio sinks cuts layers]
+if {$estimate_mode eq "global_route"} { append net_header [format " %6s %11s" gr_cuts gr_layers] }
 
 foreach class [lsearch -all -inline -not -regexp $classes {^(leaf|trunk)$}] {
     lappend lines "" "Worst 10 $class nets (layers: share of routed length on M1-M3 / M4-M5 / M6 up)"
@@ -442,13 +644,25 @@ lappend lines "" "Result: $verdict"
 
 # every compared net, for plots
 set channel [open [file rootname $report].nets w]
-puts $channel "# net class wire_rc routed_um steiner_um sinks cuts low/middle/high_um ohm/um fF/um extracted_$time_unit estimated_$time_unit error elmore_extracted_s elmore_estimated_s far_sink"
+set header "# net class wire_rc routed_um [expr {$estimate_mode eq "placement" ? "steiner_um" : "groute_um"}] sinks cuts low/middle/high_um ohm/um fF/um"
+append header " extracted_$time_unit estimated_$time_unit error elmore_extracted_s elmore_estimated_s far_sink"
+if {$estimate_mode eq "global_route"} { append header " groute_cuts groute_low/middle/high_um estimated_ohm/um estimated_fF/um" }
+puts $channel $header
 foreach item $compared {
-    puts $channel [format "%s %s %s %.2f %.2f %d %d %s %.2f %.4f %.4f %.4f %.4f %.4g %.4g %s" [dict get $item name] [dict get $item class] [dict get $item wire] \
+    set line [format "%s %s %s %.2f %.2f %d %d %s %.2f %.4f %.4f %.4f %.4f %.4g %.4g %s" [dict get $item name] [dict get $item class] [dict get $item wire] \
         [dict get $item length] [dict get $item steiner] [dict get $item sinks] [dict get $item cuts] \
         [join [lmap value [dict get $item groups] { format %.1f $value }] /] [dict get $item resistance_per_um] \
         [dict get $item capacitance_per_um] [dict get $item extracted] [dict get $item estimated] [dict get $item error] \
         {*}[dict get $item elmores] [dict get $item far]]
+    if {$estimate_mode eq "global_route"} {
+        if {[dict exists $item estimate_rc]} {
+            append line [format " %d %s %.2f %.4f" [dict get $item groute_cuts] \
+                [join [lmap value [dict get $item groute_groups] { format %.1f $value }] /] {*}[dict get $item estimate_rc]]
+        } else {
+            append line " - - - -"
+        }
+    }
+    puts $channel $line
 }
 close $channel
 
