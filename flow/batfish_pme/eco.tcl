@@ -1,6 +1,9 @@
 # Batfish-PME timing ECO on the routed database
 
-set eco_max_rounds 2
+# A round took 95 minutes on this block in run6 (repair 12, two routing
+# attempts after a DRT-1231, 10 of them in pin access each), so make signoff
+# allows one
+set eco_max_rounds 1
 set eco_hold_buffer_percent 10
 set eco_route_attempts 2
 
