@@ -393,8 +393,14 @@ signal value. The steps around the tree builder are the block's own:
    its root to match. On wide gated slices it overshot by 180 ps (run cts-5), which the
    enable paths paid for, so the root delay chain is cut back until the ungated flops' mean
    latency is level with the gated flops' mean.
-4. Each gate whose flops are still early on average gets ``BUFx4`` delay buffers after it,
-   in two rounds against the mean of the ungated flops.
+4. Each gate whose flops are still early on average gets ``BUFx4`` delay buffers ahead of
+   its clock pin, in two rounds against the mean of the ungated flops. In run5 they sat
+   behind the gate, and where legalization pushed one out of a full row, the ``ICGx1`` was
+   left to drive 15 to 25 um of wire (67 ps and 120 ps of slew on the worst gate of the near
+   port's skid slices), which made the late end of the tree. Ahead of the gate, a displaced
+   buffer lengthens only the wire to one clock pin, and the enable gains the same delay.
+   On run5's placed database the stage's estimate went from 417.6 to 413.1 ps at the
+   latest flop and from -131.4 to -108.1 ps of setup at SS (trial tree-9).
 5. ``reg_clk`` has only 186 flops, so its tree is much shorter. Buffers go in at
    its root until its mean latency is within 10 ps of ``clk``'s, because control commands
    cross between the two on the shared edge.

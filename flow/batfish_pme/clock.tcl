@@ -179,24 +179,25 @@ proc block_gate_of {net} {
     return ""
 }
 
-# Put buffers between a clock gate and its subtree
+# Put buffers ahead of a clock gate's clock pin. Behind the gate, a buffer
+# that legalization pushed out of a full row left the ICGx1 to drive the
+# distance (17 to 21 um on the near port's gates in run5). Ahead of it, a
+# displaced buffer only lengthens the wire from a tree buffer or a BUFx4 to
+# one clock pin.
 proc block_delay_gate {gate count} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::clock_balance_buffer]
     lassign [$gate getLocation] x y
+    set clock_pin [$gate findITerm CLK]
     for {set index 0} {$index < $count} {incr index} {
-        set output [[$gate findITerm GCLK] getNet]
+        set input [$clock_pin getNet]
         set name [$gate getName]_delay_$::gate_delay_count
         set buffer [odb::dbInst_create $block $master $name]
         set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
-        foreach term [$output getITerms] {
-            if {[$term isInputSignal]} {
-                $term disconnect
-                odb::dbITerm_connect $term $net
-            }
-        }
-        odb::dbITerm_connect [$buffer findITerm A] $output
+        $clock_pin disconnect
+        odb::dbITerm_connect $clock_pin $net
+        odb::dbITerm_connect [$buffer findITerm A] $input
         odb::dbITerm_connect [$buffer findITerm Y] $net
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -206,7 +207,7 @@ proc block_delay_gate {gate count} {
 
 # The gated subtrees come out only roughly level with the ungated flops, and
 # a gap of 50 ps asked for thousands of hold buffers. Each gate whose flops
-# are early on average gets delay buffers after it, in two rounds.
+# are early on average gets delay buffers ahead of it, in two rounds.
 proc block_balance_gates {} {
     set ::gate_delay_count 0
     set per_buffer 22.0
