@@ -25,6 +25,7 @@ step() {
 # layout and views; nothing after this can run without them
 # The seven view sessions take 4 threads each, so three run side by side.
 step flow make final THREADS="$threads"
+[ "$failed" -eq 0 ] || { echo "signoff: the flow failed, so nothing else can run"; exit 1; }
 step views make -j 3 gds handoff THREADS="$threads"
 [ -f "$final.odb" ] && [ -f "$final.gds" ] || { echo "signoff: no final database or GDS, so nothing else can run"; exit 1; }
 
