@@ -1,11 +1,15 @@
 # Batfish-PME timing ECO on the routed database
 
-# A round took 95 minutes on this block in run6 (repair 12, two routing
-# attempts after a DRT-1231, 10 of them in pin access each), so make signoff
-# allows one
+# In run6 a round's repair took 12 minutes and each routing attempt 45 or
+# more (10 of them in pin access), so make signoff allows one round
 set eco_max_rounds 1
 set eco_hold_buffer_percent 10
 set eco_route_attempts 2
+
+# The detailed route stage ends clean in 13 passes. An ECO route that still
+# has violations after 20 has stalled (run6 stood at 821 from pass 7 on), and
+# the round is better dropped than left to run to the stage's 64.
+set eco_route_iterations 20
 
 # The router keeps the C library's default of one memory arena per thread.
 # With two arenas its eleven threads waited on each other: pin access of the
@@ -319,9 +323,11 @@ proc eco_repair_session {input label round {forced ""}} {
     eco_snapshot
     set cells_before [llength [[ord::get_db_block] getInsts]]
     global_route -start_incremental -congestion_iterations 5 -allow_congestion
-    # The changed nets are priced on placement estimates, while the routed
-    # wires around them detour, so the routed stage's slew and load margins hold
-    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin -max_utilization $::max_utilization
+    # No slew or load margin here: with the routed stage's 20% the repair
+    # found 742 misses instead of 360 and put in 627 buffers instead of 207,
+    # 161 of them in the near port's register band at 95% cell density,
+    # where the incremental route then stalled (run6)
+    repair_design -max_utilization $::max_utilization
     eco_repair_timing -setup -setup_margin $::setup_margin -max_utilization $::max_utilization
     # Reaching the buffer limit ends the hold repair with an error after the
     # buffers are in. The round goes on with them, and the next round sees
@@ -365,7 +371,7 @@ proc eco_route_session {output} {
     set log $::build_dir/15_eco.droute.log
     utl::teeFileBegin $log
     set failed [catch {
-        detailed_route -droute_end_iter $::detailed_route_iterations -output_drc $::build_dir/15_eco.drc.rpt -verbose 1
+        detailed_route -droute_end_iter $::eco_route_iterations -output_drc $::build_dir/15_eco.drc.rpt -verbose 1
     } message]
     utl::teeFileEnd
     set block [ord::get_db_block]
