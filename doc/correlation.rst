@@ -421,11 +421,16 @@ What the flow can do
   its stage-margin misses are far port and far queue endpoints (run route-2). A keep-out, a
   wider pin channel in front of those macros, or hold buffers placed away from the pins
   would shorten the worst routes by 250 um or more.
-- Judge the pre-route repair on a route-aware estimate. The global-route estimate
-  (``estimate_parasitics -global_routing`` with the per-layer values) knows both the layers
-  and the detours, and so does the first extraction that the ECO stage reads. The 5% and 12%
-  limits are out of reach for the placement estimate on this block, since its error on nets
-  without a detour is already 29% in the median.
+- Judge the pre-route repair on a route-aware estimate. Trial rc-3 timed run5's final
+  database on the global route's estimate (``estimate_parasitics -global_routing`` with the
+  per-layer values, on the same placement routed again as the global route stage does):
+  24.1% in the median and 60.4% at the 95th percentile, against 32.9% and 87.7% for the
+  placement estimate. It is better everywhere (702 nets miss more than 20 ps, against
+  1,686) and still far from 5% and 12%. The detailed router detours beyond the global route
+  on some nets and takes the straight way where the global route detoured on others, and it
+  uses 1.83 times the global route's cuts in the median. Even with each net's length and R
+  and C per um set to the routed values, the error would stay at 14.1% and 39.9%, so no RC
+  value can reach the limits. The check runs this estimate with ``RC_ESTIMATE=global_route``.
 - Leaf clock nets read 49% low in the mean, because they are routed on M2 and M3 with a via
   stack per flop and get the signal RC. No ``set_wire_rc`` value reaches them alone, so the
   stages before routing see leaf wire delays about half as long as they are.

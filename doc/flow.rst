@@ -465,12 +465,21 @@ a routed database, extracts it with the kit's rules, reads the SPEF at both corn
 slew, capacitance and fanout, then setup at SS and hold at FF with the margins of the table
 below. The new and resized cells are legalised with every other cell locked, the nets whose
 pins or cells changed lose their wires, and they are routed again globally and then in detail.
-A round that gains may be followed by another (``eco_max_rounds``). ``make signoff`` allows
-one. In run5 the repair session took 11 minutes (extraction included) and put in 1,680
-cells, but the detailed route of the change had not finished its pin access after 51 minutes
-(30,000 of about 70,000 instance groups), because the router analyses pin access for every
-instance before it routes the 3,362 changed nets. That session was stopped by hand and the
-round was dropped, so a round as written does not fit a ``make signoff`` run yet.
+A round that gains may be followed by another (``eco_max_rounds``), and ``make signoff``
+allows one. The detailed route of a round runs in sessions of its own with the C library's
+default memory arenas: with two arenas its threads waited on each other, and run5's pin
+access had not finished after 51 minutes, where run6's took 10.6 minutes. A round's route
+stops after 20 passes (the detailed route stage needs 13), so that a stalled route drops its
+round instead of running for hours.
+
+The incremental route works only where the existing wires leave room. In run6 the repair
+put 247 buffers into the near port's register band, whose cells cover 95% of the area
+between x = 120 and 160 um and y = 30 and 65 um, and the route stalled at 821 violations,
+819 of them in that window and nearly all between a changed net and one that kept its
+wire. The full detailed route clears the same window because it routes every net afresh.
+So the band must have room before an ECO can close the routed misses, and the repair uses
+no slew or load margin, which tripled its buffers in run6.
+
 The stage ends on the last database that was routed clean, and logs each round's figures as
 ``FLOW 15_eco round N`` lines.
 
@@ -571,10 +580,9 @@ when it cannot run, and each has a ``-fails`` target that shows it failing on a 
 Not done yet
 ------------
 
-- An ECO round routed to the end. Run5 reached the stage, repaired on extracted wires and
-  dropped the round when its detailed route was stopped in pin access (see ECO on the routed
-  database). The router needs to see only the changed region, or reuse the pin access of the
-  detailed route; neither has been tried.
+- An ECO round routed to the end. Run5's round was stopped in pin access, and run6's,
+  with pin access fixed, stalled in the near port's register band (see ECO on the routed
+  database). The band needs room first.
 - Two fits of the layer RC in a row within 2% per layer: route-2's fit moved the
   capacitances by up to 8% (M7) and the trunk clock value from 34.6 to 39.0 ohm/um, and
   run5's fit moved M6's capacitance by 4.8% against route-2's.
