@@ -376,7 +376,8 @@ Clock trees
 ``flow/batfish_pme/clock.tcl`` builds one tree per clock port with the kit's ``BUFx4`` to
 ``BUFx16f`` and a ``BUFx16f`` root, in one run of the tree builder, with sink clusters of at
 most 30 flops within 30 um. Clock wires are estimated with the trunk value of the fitted RC
-(39.0 ohm/um from route-2's fit, while route-2 itself was built with route-1's 34.6 ohm/um),
+(38.4 ohm/um from run5's fit, which the flow reads from commit 3df2a9a on; run5 itself was
+built with route-2's 39.0 ohm/um),
 because the placement estimate applies the clock value only to trunk nets; leaf nets get the
 signal value. The steps around the tree builder are the block's own:
 
@@ -585,4 +586,6 @@ Not done yet
   database). The band needs room first.
 - Two fits of the layer RC in a row within 2% per layer: route-2's fit moved the
   capacitances by up to 8% (M7) and the trunk clock value from 34.6 to 39.0 ohm/um, and
-  run5's fit moved M6's capacitance by 4.8% against route-2's.
+  run5's fit moved M6's capacitance by 4.8% and M4's by 4.2% against route-2's, with every
+  resistance within 0.2%. Run5's fit is the flow's from commit 3df2a9a on, so the next run
+  built on it gives the next comparison.
