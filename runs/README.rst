@@ -241,8 +241,38 @@ SRAMs (7,022 um2).
      - 97 in the estimate; 0 after global route
      - 0 (sign-off drc group passed)
      - 17,776
+   * - tree-9
+     - f597ccd, run5's placed database, gate delay buffers ahead of the clock pin
+     - clock tree, before repair
+     - not recorded
+     - -108.1 at SS (run5's tree: -131.4)
+     - not recorded
+     - -87.0 at FF before repair
+     - not run
+     - not run
+     - not recorded
+   * - rc-3
+     - f597ccd, run5's final database timed on the global route's estimate
+     - layer RC check only
+     - 118,311
+     - not timed
+     - not timed
+     - not timed
+     - 0 (global route again)
+     - not run
+     - 17,776
+   * - run6
+     - f597ccd, run5's build through detailed route, ECO of 940be4b
+     - ECO repair; its route stalled at 821 violations and the run was stopped
+     - 120,416 after the repair
+     - +21.6 on the repair's estimate (-202.5 extracted before it)
+     - 0.0 on the repair's estimate
+     - +5.0 at FF on the repair's estimate
+     - not run
+     - 821 in the ECO route, 819 in the near port's register band
+     - not recorded
 
 Each run that decided something has a record beside this table: ``trial-1.rst``,
 ``trial-3.rst`` (which also covers trial-2), ``place-9ae7c17.rst``, ``cts-1.rst`` (runs cts-1
-to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement), ``tree-trials.rst`` (tree-c1 and stall-1), ``run4.rst``, ``grid-2.rst`` and ``run5.rst``. From cts-2 on, timing is with propagated clocks at SS for
+to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement), ``tree-trials.rst`` (tree-c1 and stall-1), ``run4.rst``, ``grid-2.rst``, ``run5.rst``, ``tree-9.rst``, ``rc-3.rst`` and ``run6.rst``. From cts-2 on, timing is with propagated clocks at SS for
 setup and FF for hold; route-1's figures are the sign-off's own, on extracted parasitics.
