@@ -1,5 +1,5 @@
 Trial tree-9: gate delay buffers ahead of the clock pin, on run5's placement
-===========================================================================
+============================================================================
 
 Run5 missed both tree targets on extracted wires (insertion 413.2 ps against 400, flop spread
 125.0 ps against 80), and the sign-off's port skew by 89.8 ps against 58.8. We timed run5's
