@@ -16,17 +16,21 @@ the placed view (`doc/layout_placed.png`, same run).
 
 ## Status
 
-The block is **not signed off**. Run run5 is `make signoff` from a clean clone of commit
-54b1fe9 with an empty build folder. It ran the whole flow to GDS and hand-off views, the
-`signoff` command in both modes and the project's own checks, and its verdict is
-**SIGNOFF FAIL**. Release 1.0 is marked on this revision (see Release below): its figures are
-run5's, and between 54b1fe9 and this revision only documents, run records and the pending
-list changed.
+The block is **not signed off**. The latest sign-off verdict is run5's: `make signoff` from a
+clean clone of commit 54b1fe9 with an empty build folder ran the whole flow to GDS and
+hand-off views, the `signoff` command in both modes and the project's own checks, and ended
+in **SIGNOFF FAIL**. Release 1.0 is that design and flow (see Release below). The figures in
+the table are run5's unless a row names another run.
 
-Run5's ECO stage repaired the routed database on extracted wires, but routing the change did
-not fit the working day (the detailed router's pin access alone had run 51 minutes), so the
-round was dropped as the stage is written to and the sign-off judged the detailed route
-without an ECO. Each miss stands in `signoff/pending` with its figure.
+Run5 had no ECO, because the detailed route of its ECO round was stopped in pin access.
+Run6 ran the ECO stage again on run5's routed database with the pin access fixed (10.6
+minutes instead of more than 51). Its repair met every check on its own estimate, but the
+incremental route of the change stalled at 821 violations, 819 of them in the near port's
+register band, where the cells cover 95% of the area. So run6 gave no final database and no
+new verdict (`runs/run6.rst`). The same band holds the clock tree's late tail (trial
+tree-9). The flow at the head of main differs from release 1.0 in the ECO stage, the gate
+delay buffers of the clock tree, the fitted layer RC (run5's fit) and the order of the steps
+in `make signoff`, and has not been run whole yet.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -41,7 +45,7 @@ without an ECO. Each miss stands in `signoff/pending` with its figure.
 | Setup and hold uncertainty | 35 ps, 10 ps | in the SDC of both modes | |
 | Static IR drop | 3% per rail, 3 mW per SRAM | VDD 15.8 mV (2.25%), VSS 13.7 mV (1.95%) in the sign-off's analysis: met | run5, 54b1fe9 |
 | Slew and capacitance | Liberty and SDC limits | 1,209 pins over the 320 ps slew limit at SS (461 at TT, 382 at FF), 3 over their capacitance limit: **missed** | run5, 54b1fe9 |
-| Layer RC correlation on nets over 20 um | median 5%, 95th percentile 12% | median 32.9%, 95th percentile 87.7% on 16,910 nets (signal 32.1%, 88.1%; clock 51.9%, 84.1%): **missed** | run5, 54b1fe9 |
+| Layer RC correlation on nets over 20 um | median 5%, 95th percentile 12% | median 32.9%, 95th percentile 87.7% on 16,910 nets (signal 32.1%, 88.1%; clock 51.9%, 84.1%): **missed**; the global route's estimate on the same database gives 24.1% and 60.4% (trial rc-3) | run5, 54b1fe9 |
 | Layer RC refit | two fits in a row within 2% per value | run5 against route-2: every resistance within 0.2%, capacitances up to 4.8% (M6): **missed** | run5, 54b1fe9 |
 | Stage margins | no endpoint that meets timing after the tree misses by over 20 ps after routing | 484 endpoints miss by more than 20 ps (median loss 0.1 ps, 95th percentile 71.7 ps, worst 393.8 ps), nearly all on the near queue's bucket registers: **missed** | run5, 54b1fe9 |
 | Port registers | within 60 um of their pin | every registered port within 60 um | run5, 54b1fe9 |
@@ -94,40 +98,43 @@ Closed:
 Open, by class (figures in `signoff/pending`):
 - Setup: -196.5 ps at SS on run5's routed database, with no ECO. The worst paths are
   sizing misses after routing (an `AOI22x1` into 21 fF at 403 ps of slew on the copier's
-  path into the near queue's bucket index), the kind that the ECO's repair fixed on its own
-  estimate (+21.9 ps) before its routing step was stopped.
-- Hold: -78.8 ps at FF (616 endpoints) to -85.5 ps at SS on run5; the ECO's repair put in
-  1,469 hold buffers that were not routed.
+  path into the near queue's bucket index), the kind that the ECO's repair fixes on its own
+  estimate (+21.6 ps in run6).
+- Hold: -78.8 ps at FF (616 endpoints) to -85.5 ps at SS on run5; run6's repair put in
+  1,474 hold buffers that were not routed.
 - Electrical: 1,209 pins over the 320 ps slew limit at SS, 3 over their capacitance limit
   (run5, no repair after routing).
-- The ECO's routing step: the detailed router's pin access over the whole design took more
-  than 51 minutes for 30,000 of about 70,000 instance groups in run5, so a round does not fit
-  a `make signoff` run as written.
+- The ECO's route: run6's stalled in the near port's register band (95% cell density), where
+  the full detailed route still finds room because it routes every net afresh. The band
+  needs room before an ECO round can finish.
 - Own checks on run5's final database: stage margins (484 endpoints, against 1,979 in
-  route-2), layer RC correlation (32.9% and 87.7%, a spread from net to net that comes with
-  routed detours), clock insertion (413.2 ps) and flop skew (125.0 ps). Port registers pass.
-- Layer RC: the fit of run5 and route-2's differ by up to 4.8% (M6 capacitance), against the
-  2% that two fits in a row must meet.
+  route-2), clock insertion (413.2 ps) and flop skew (125.0 ps). Port registers pass. The
+  clock tree's late end is 320 near port skid registers whose gates were pushed 15 to 25 um
+  from their flops in the full band (trial tree-9).
+- Layer RC correlation: 32.9% and 87.7% on run5. Three attempts missed for one cause
+  (route-1's fit, route-2's refit, and the global route's estimate at 24.1% and 60.4% in
+  trial rc-3): the detailed router's detours and cuts differ from any earlier estimate net
+  by net, and even each net's own routed R and C per um would leave 14.1% and 39.9%.
+- Layer RC refit: run5's fit and route-2's differ by up to 4.8% (M6 capacitance), against the
+  2% that two fits in a row must meet. Run5's fit is in the flow now, and the next run gives
+  the next comparison.
 - The copy-rate bench at `COPY_OUTSTANDING` 48 fails under the Verilator 5.032 of the Debian
   package and passes under 5.046 (run copy-rate's record); the cause is not found.
 
-Not run or not checked: an ECO routed to the end, and a second `make signoff` run on the same
-commit.
+Not run or not checked: an ECO routed to the end, and a whole `make signoff` run of the flow
+at the head of main (its changes were judged at the stage that they touch: run6 for the ECO,
+tree-9 for the clock tree).
 
 ## Release
 
-Release 1.0 is the design and flow of commit 54b1fe9 as run5 built and judged it, with the
-documents, run records and pending list of this revision, which describe that run. After
-54b1fe9 only documents, run records, pictures and the pending list changed; the RTL,
-constraints, flow, scripts, Makefile and sign-off configuration are the same (`git diff --stat
-54b1fe9 -- rtl tb constraints flow scripts model Makefile signoff/batfish_pme.toml
-signoff/batfish_pme.limits.toml` is empty). The release is **not signed off**: run5's
-verdict is SIGNOFF FAIL, with the open classes listed above.
-
+Release 1.0 is the design and flow of commit 54b1fe9 as run5 built and judged it. It is
+**not signed off**: run5's verdict is SIGNOFF FAIL, with the open classes listed above.
 `signoff run signoff/batfish_pme.toml --release` ran on run5's build beside its sign-off run
-(4 jobs, started at 19:49, with the pending list as it stood before run5, which a release run
-does not excuse anyway) and ended in **SIGNOFF FAIL**: 25 groups passed; ir, slack, clocks and
-electrical failed, on the same items as run5's own sign-off run.
+(4 jobs, with the pending list as it stood before run5, which a release run does not excuse
+anyway) and ended in **SIGNOFF FAIL**: 25 groups passed; ir, slack, clocks and electrical
+failed, on the same items as run5's own sign-off run. The RTL, testbench, constraints and
+sign-off configuration at the head of main are still those of the release; the flow and
+scripts have changed since (see Status).
 
 ## Tools
 
