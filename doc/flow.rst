@@ -348,11 +348,18 @@ trial-3).
 
 Global placement weighs a port register's one wire to its pin against its many wires into
 the core, and left 510 of them more than 60 um inside in route-1. So every port register more
-than 55 um from its pin then moves to 45 um inside it, straight in from its edge, and
-detailed placement legalizes it. Stopping them short of the far queue packed the far port's
-column to 71% and legalization failed after hold repair (run3). The straight pull stacks the
-registers of one edge into a line of full rows 45 um inside it, which the placed picture of
-run4 shows.
+than 55 um from its pin then moves straight in from its edge to a depth between 15 and 45 um,
+and detailed placement legalizes it. Stopping them short of the far queue packed the far
+port's column to 71% and legalization failed after hold repair (run3). Up to run5 every
+pulled register went to 45 um, which stacked the near port's 705 of them two to a point in
+full rows. The tree builder then moved the skid slices' clock gates into those rows, and
+legalization pushed them 15 to 25 um from their flops (trial tree-9). Now the registers of
+an edge, in pin order, step through the band by the golden ratio of its depth, so that the
+two skid entries of a bit land 11 to 19 um apart. On run5's placement this took the
+congestion estimate from 97 to 63 overflows, the longest wire that a skid gate drives from
+25.2 to 7.3 um and the skid slices' latest flop from 413.1 to 371.6 ps on the tree stage's
+estimate (trial band-1). The read-data strip stays 95% full, because 1,024 skid registers
+stand behind 30 um of pins and the 60 um limit keeps them within the band.
 
 The copier stall reaches the enables of ten gate enable nets (the queues' slice gates, the
 pipeline's stage gates and the host replay gates), and each enable is timed to its gate's

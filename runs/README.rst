@@ -271,8 +271,18 @@ SRAMs (7,022 um2).
      - not run
      - 821 in the ECO route, 819 in the near port's register band
      - not recorded
+   * - band-1
+     - f597ccd, run5's power grid database, pulled port registers spread over 15 to 45 um, tree-9's clock change
+     - clock tree, before repair
+     - 103,712 after stage 9
+     - -121.1 at SS after the tree (+23.4 at detailed placement)
+     - not recorded
+     - -85.4 at FF before repair
+     - 63 in the estimate (run5: 97)
+     - not run
+     - not recorded
 
 Each run that decided something has a record beside this table: ``trial-1.rst``,
 ``trial-3.rst`` (which also covers trial-2), ``place-9ae7c17.rst``, ``cts-1.rst`` (runs cts-1
-to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement), ``tree-trials.rst`` (tree-c1 and stall-1), ``run4.rst``, ``grid-2.rst``, ``run5.rst``, ``tree-9.rst``, ``rc-3.rst`` and ``run6.rst``. From cts-2 on, timing is with propagated clocks at SS for
+to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement), ``tree-trials.rst`` (tree-c1 and stall-1), ``run4.rst``, ``grid-2.rst``, ``run5.rst``, ``tree-9.rst``, ``rc-3.rst``, ``run6.rst`` and ``band-1.rst``. From cts-2 on, timing is with propagated clocks at SS for
 setup and FF for hold; route-1's figures are the sign-off's own, on extracted parasitics.

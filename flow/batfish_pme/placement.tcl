@@ -63,17 +63,17 @@ proc block_flop_ahead {net} {
 
 # Global placement weighs a port register's one wire to its pin against its
 # many wires into the core, and left 510 of them more than 60 um inside. Every
-# port register farther than port_register_pull from its pin goes to a point
-# port_register_band inside the pin, straight in from its edge.
+# port register farther than port_register_pull from its pin moves straight in
+# from its edge, to a depth within port_register_band.
 proc block_pull_port_registers {} {
     set block [ord::get_db_block]
     set unit [expr {double([$block getDbUnitsPerMicron])}]
     set core [$block getCoreArea]
     set pull [expr {$::port_register_pull * $unit}]
-    set band [expr {$::port_register_band * $unit}]
+    lassign $::port_register_band inner outer
 
-    set moved 0
     set worst 0.0
+    set pulled {}
     foreach term [$block getBTerms] {
         if {[lindex [split [$term getName] _] 0] ni $::port_interfaces} continue
         set net [$term getNet]
@@ -88,6 +88,7 @@ proc block_pull_port_registers {} {
             [expr {abs($pin_x - [$core xMin])}] west [expr {abs([$core xMax] - $pin_x)}] east \
             [expr {abs($pin_y - [$core yMin])}] south [expr {abs([$core yMax] - $pin_y)}] north]
         set side [lindex [lsort -real -stride 2 -index 0 $gaps] 1]
+        set along [expr {$side in {west east} ? $pin_y : $pin_x}]
 
         if {[$term getIoType] eq "INPUT"} {
             set flops [block_flops_behind $net]
@@ -99,18 +100,37 @@ proc block_pull_port_registers {} {
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$distance <= $pull} continue
             set worst [expr {max($worst, $distance / $unit)}]
+            lappend pulled [list $side $along [$flop getName] $flop $pin_x $pin_y]
+        }
+    }
+
+    # With one depth for all, run5 stacked the near port's 705 pulled
+    # registers two to a point in full rows, and their clock gates ended 15
+    # to 25 um from their flops. Instead, the registers of an edge, in pin
+    # order, step through the band by the golden ratio of its depth, so that
+    # both skid entries of a bit and neighbouring bits land apart and any
+    # stretch of the edge fills the band evenly.
+    set step [expr {(sqrt(5.0) - 1) / 2}]
+    set moved 0
+    foreach side {west east south north} {
+        set fraction 0.0
+        set registers [lsort -real -index 1 [lsort -dictionary -index 2 [lsearch -all -inline -index 0 $pulled $side]]]
+        foreach register $registers {
+            lassign $register -> -> -> flop pin_x pin_y
+            set depth [expr {($inner + $fraction * ($outer - $inner)) * $unit}]
             switch $side {
-                west  { set x [expr {$pin_x + $band}]; set y $pin_y }
-                east  { set x [expr {$pin_x - $band}]; set y $pin_y }
-                south { set x $pin_x; set y [expr {$pin_y + $band}] }
-                north { set x $pin_x; set y [expr {$pin_y - $band}] }
+                west  { set x [expr {$pin_x + $depth}]; set y $pin_y }
+                east  { set x [expr {$pin_x - $depth}]; set y $pin_y }
+                south { set x $pin_x; set y [expr {$pin_y + $depth}] }
+                north { set x $pin_x; set y [expr {$pin_y - $depth}] }
             }
             $flop setLocation [expr {int($x)}] [expr {int($y)}]
+            set fraction [expr {fmod($fraction + $step, 1.0)}]
             incr moved
         }
     }
-    puts [format "FLOW place: %d port registers pulled to %.0f um from their pins, farthest was %.1f um" \
-        $moved $::port_register_band $worst]
+    puts [format "FLOW place: %d port registers pulled to %.0f to %.0f um from their pins, farthest was %.1f um" \
+        $moved $inner $outer $worst]
 }
 
 # Clock gates

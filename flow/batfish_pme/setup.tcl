@@ -41,7 +41,7 @@ set place_density 0.62
 set timing_driven_place 1
 set routability_driven_place 0
 set port_register_pull 55.0
-set port_register_band 45.0
+set port_register_band {15.0 45.0}
 set gate_cluster_span 30.0
 set gate_cluster_flops 30
 set stall_source u_copy_reads.*
