@@ -27,10 +27,12 @@ Run6 ran the ECO stage again on run5's routed database with the pin access fixed
 minutes instead of more than 51). Its repair met every check on its own estimate, but the
 incremental route of the change stalled at 821 violations, 819 of them in the near port's
 register band, where the cells cover 95% of the area. So run6 gave no final database and no
-new verdict (`runs/run6.rst`). The same band holds the clock tree's late tail (trial
+new verdict (`runs/run6.rst`). The same band held the clock tree's late tail (trial
 tree-9). The flow at the head of main differs from release 1.0 in the ECO stage, the gate
-delay buffers of the clock tree, the fitted layer RC (run5's fit) and the order of the steps
-in `make signoff`, and has not been run whole yet.
+delay buffers of the clock tree, the depths of the pulled port registers (trial band-1: the
+near port's clock gates back at their flops, congestion estimate 97 to 63), the fitted layer
+RC (run5's fit) and the order of the steps in `make signoff`, and has not been run whole
+yet.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -123,7 +125,7 @@ Open, by class (figures in `signoff/pending`):
 
 Not run or not checked: an ECO routed to the end, and a whole `make signoff` run of the flow
 at the head of main (its changes were judged at the stage that they touch: run6 for the ECO,
-tree-9 for the clock tree).
+tree-9 and band-1 for the clock tree and placement).
 
 ## Release
 
