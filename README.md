@@ -112,7 +112,8 @@ Open, by class (figures in `signoff/pending`):
 - Own checks on run5's final database: stage margins (484 endpoints, against 1,979 in
   route-2), clock insertion (413.2 ps) and flop skew (125.0 ps). Port registers pass. The
   clock tree's late end is 320 near port skid registers whose gates were pushed 15 to 25 um
-  from their flops in the full band (trial tree-9).
+  from their flops in the full band (trial tree-9). With the band spread (trial band-1) the
+  estimate's late end moves to the far port's write data column, 408.8 ps, still over 400.
 - Layer RC correlation: 32.9% and 87.7% on run5. Three attempts missed for one cause
   (route-1's fit, route-2's refit, and the global route's estimate at 24.1% and 60.4% in
   trial rc-3): the detailed router's detours and cuts differ from any earlier estimate net
