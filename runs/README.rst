@@ -273,12 +273,12 @@ SRAMs (7,022 um2).
      - not recorded
    * - band-1
      - f597ccd, run5's power grid database, pulled port registers spread over 15 to 45 um, tree-9's clock change
-     - clock tree, before repair
-     - 103,712 after stage 9
-     - -121.1 at SS after the tree (+23.4 at detailed placement)
+     - global route
+     - 119,305 (12,940 hold buffers)
+     - -89.6 at SS at global route (run5: -104.7); -121.1 after the tree, before repair
      - not recorded
-     - -85.4 at FF before repair
-     - 63 in the estimate (run5: 97)
+     - -56.0 at FF at global route (run5: -58.9)
+     - 63 in the estimate (run5: 97); 0 after global route
      - not run
      - not recorded
 

@@ -116,5 +116,32 @@ registers held (not in the flow) took the near channel to 49 to 69% and the cong
 estimate to 21, but registers that were not pulled drifted inward (62 ports over 60 um, up
 to 77.9 um) and hold and the tree got worse (-116.3 ps at FF, 427.9 ps), so it was dropped.
 
-The change is in the flow for the next whole run. Not run: stage 12 on, routing, extraction
-and sign-off, the clock check at FF, the floorplan check, and any lateral spread of the band.
+Stages 12 and 13 were then run on the trial's tree (6 threads, the stage scripts called
+directly with the trial's stamps left as they were):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run5
+     - band-1
+   * - 12_repair: cells, hold buffers
+     - 118,311, 12,259
+     - 119,305, 12,940
+   * - 12_repair: setup at SS / hold at FF (ps)
+     - +4.6 / -19.7
+     - -9.1 / -20.0
+   * - 13_groute: overflow
+     - none
+     - none
+   * - 13_groute: setup at SS / hold at FF / hold at SS (ps)
+     - -104.7 / -58.9 / -51.5
+     - -89.6 / -56.0 / -53.0
+
+The global route is clean, and its setup miss is 15 ps smaller than run5's, with the
+repair after the tree ending 14 ps short of met where run5's ended 4.6 ps over.
+
+The change is in the flow for the next whole run. Not run: detailed routing, extraction and
+sign-off of the trial, the clock check at FF, the floorplan check, and any lateral spread of
+the band. The trial used route-2's layer RC; the flow reads run5's fit from commit 3df2a9a
+on.
