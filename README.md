@@ -30,7 +30,8 @@ register band, where the cells cover 95% of the area. So run6 gave no final data
 new verdict (`runs/run6.rst`). The same band held the clock tree's late tail (trial
 tree-9). The flow at the head of main differs from release 1.0 in the ECO stage, the gate
 delay buffers of the clock tree, the depths of the pulled port registers (trial band-1: the
-near port's clock gates back at their flops, congestion estimate 97 to 63), the fitted layer
+near port's clock gates back at their flops, congestion estimate 97 to 63, setup at global
+route -104.7 to -89.6 ps on run5's grid), the fitted layer
 RC (run5's fit) and the order of the steps in `make signoff`, and has not been run whole
 yet.
 
