@@ -281,6 +281,16 @@ SRAMs (7,022 um2).
      - 63 in the estimate (run5: 97); 0 after global route
      - not run
      - not recorded
+   * - ci-2dacae7
+     - f597ccd, clean clone of 2dacae7, ``bash .ci/run`` (8 threads; 5 of 5 steps passed in about 30 minutes)
+     - global placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
 
 Each run that decided something has a record beside this table: ``trial-1.rst``,
 ``trial-3.rst`` (which also covers trial-2), ``place-9ae7c17.rst``, ``cts-1.rst`` (runs cts-1
