@@ -159,6 +159,10 @@ if {$parasitics eq "extract"} {
 foreach corner $flow_corners {
     read_spef -corner $corner $parasitics
 }
+# port budgets from the register nearest the mean on these wires, as at sign-off
+flow_constraints_on_wires {
+    foreach corner $flow_corners { read_spef -corner $corner $parasitics }
+}
 
 # every net with a load annotated; an unrouted net extracts to nothing, and
 # RCX only warns, so an unrouted database would otherwise time too fast

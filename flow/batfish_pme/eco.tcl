@@ -10,7 +10,14 @@
 # and the second attempt routes the whole block on them, as the detailed
 # route stage does. A third attempt is left for a stop of another kind that
 # names nets.
-set eco_max_rounds 1
+# Trial eco-2 ran a second round on run12's database: its incremental route
+# ended clean in 14 minutes, hold at FF went from -6.4 to -1.9 ps and slew
+# pins from 164 to 107, so make signoff allows two rounds. A second round
+# starts only while the rounds so far took less than eco_stage_minutes, so
+# that a first round that had to route the whole block again (52 minutes in
+# run12) still leaves make signoff within a working session.
+set eco_max_rounds 2
+set eco_stage_minutes 70
 set eco_hold_buffer_percent 10
 set eco_route_attempts 3
 
@@ -108,6 +115,11 @@ proc eco_extract {database stage} {
 
     # Placement estimates first, so that the resizer prices the nets that it
     # changes. Every net in the SPEF then replaces its estimate.
+    eco_read_spef $spef
+    flow_constraints_on_wires [list eco_read_spef $spef]
+}
+
+proc eco_read_spef {spef} {
     estimate_parasitics -placement
     foreach corner $::flow_corners {
         read_spef -corner $corner $spef

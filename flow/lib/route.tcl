@@ -19,6 +19,25 @@ set kit_rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 # Every later stage times both corners: SS for setup, FF for hold
 set flow_corners {SS FF}
 
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival (at_mean_arrival), chosen when the SDC is read. Read before any
+# parasitics were loaded, it chose on bare wires: in run12's final database
+# that register came 14 ps after the mean at FF and 20 ps after it at SS on
+# the extracted wires, so the flow's timer read input hold -6.4 ps where the
+# sign-off read -14.3, and the DRS ready input's setup -22.8 where the
+# sign-off read -0.4 (trial ref). Once a stage has its parasitics, the SDC is
+# read again, and the parasitics again after it, since a load that the SDC
+# sets after them is timed wrongly until they are read again.
+proc flow_constraints_on_wires {reload} {
+    array unset ::clock_arrival::chosen
+    flow_constraints
+    uplevel #0 $reload
+    foreach name [lsort [array names ::clock_arrival::chosen]] {
+        lassign [split $name ,] clock
+        puts "FLOW port budgets of $clock from [string range $name [string length $clock,] end]"
+    }
+}
+
 proc flow_open_late {stage} {
     set ::clock_tree_built 1
     flow_open $stage $::flow_corners

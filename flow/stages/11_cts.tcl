@@ -14,9 +14,9 @@ detailed_placement
 check_placement -verbose
 flow_connect_supplies
 
-# port budgets now count from the trees' mean arrival
-flow_constraints
+# port budgets now count from the trees' mean arrival, on the placement estimate
 estimate_parasitics -placement
+flow_constraints_on_wires {estimate_parasitics -placement}
 report_clock_skew -setup > $build_dir/11_cts.skew.rpt
 flow_report_cells
 flow_report_corners 11_cts

@@ -36,6 +36,7 @@ source $block_dir/eco.tcl
 # on extracted wires does this repair instead.
 if {$groute_repair} { groute_repair 13_groute }
 estimate_parasitics -global_routing
+flow_constraints_on_wires {estimate_parasitics -global_routing}
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/13_groute.electrical.rpt
 flow_report_cells

@@ -15,6 +15,7 @@ set input 14_droute
 set label 14_droute
 set round_line ""
 set forced ""
+set stage_minutes 0.0
 for {set round 1} {1} {incr round} {
     lassign [eco_session round$round [list eco_repair_session $input $label $round $forced]] status seconds peak
     if {$status} {
@@ -78,6 +79,12 @@ for {set round 1} {1} {incr round} {
         [dict get $cells added] [dict get $cells resized] [dict get $cells nets] $attempt $minutes $peak]
     set input 15_eco.round$round
     set label 15_eco.round$round
+    set stage_minutes [expr {$stage_minutes + $minutes}]
+    if {$round < $eco_max_rounds && $stage_minutes >= $eco_stage_minutes} {
+        # the next pass of the loop only reports this round's database and saves it
+        set forced [format "the rounds so far took %.0f minutes, eco_stage_minutes is %d" $stage_minutes $eco_stage_minutes]
+        puts "FLOW 15_eco: $forced, so no further round"
+    }
 }
 
 if {![file exists $build_dir/15_eco.odb] || [file size $build_dir/15_eco.odb] == 0} {

@@ -29,6 +29,9 @@ write_spef $build_dir/16_final.spef
 foreach corner $flow_corners {
     read_spef -corner $corner $build_dir/16_final.spef
 }
+flow_constraints_on_wires {
+    foreach corner $flow_corners { read_spef -corner $corner $build_dir/16_final.spef }
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/16_final.electrical.rpt
 flow_report_cells
 flow_report_corners 16_final
