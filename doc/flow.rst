@@ -446,6 +446,23 @@ route took 733 s against 506 s.
 Port registers get no branch of their own. The sign-off counts port budgets from the mean
 clock arrival at the registers, and the SDCs take that arrival from the built tree
 (``at_mean_arrival``) once ``::clock_tree_built`` is set, which every stage from 11 on does.
+``at_mean_arrival`` picks the register nearest the mean when the SDC is read, on whatever
+parasitics are loaded then. Up to run12 every later stage read the SDC before its
+parasitics, so the pick was made on bare wires: on run12's final database it was
+``near_fail_slot[0]``, which on the extracted wires came 14 ps after the mean at FF (203.2
+against 189.2 ps) and 20 ps after it at SS (325.7 against 305.5 ps). Every input port path
+was then timed with its data 14 ps late for hold and 20 ps late for setup, and the flow's
+timer read hold at FF -6.4 ps on 3 endpoints where the sign-off read -14.3 ps on 1,162, and
+setup -22.8 ps on the DRS ready input where the sign-off read -0.4 ps. Since 343cc56 each
+stage reads the SDC again once its parasitics are loaded (placement estimate after the
+tree and in the repair, the global route's estimate, each ECO extraction, the final
+extraction and the stage margin check), then its parasitics again, since a load that the
+SDC sets after them is timed wrongly until they are read again
+(``flow_constraints_on_wires``). Read so on run12's final database, the flow's timer gives
+hold -14.7 ps at FF (1,218 endpoints) and -22.2 ps at SS, and setup -3.3 ps at SS (trial
+ref, 4 threads). With both corners loaded the flow picks the register with the smallest
+largest offset over SS and FF, where the sign-off picks one per corner in a session of its
+own, so a few tenths of a picosecond stay between them.
 From the tree on, the flow also takes ``scan_en`` and ``test_mode`` out of timing with a
 false path: with propagated clocks their freed 0 ps input delay was timed against every SE
 pin and asked for a hold buffer on each.
@@ -498,8 +515,12 @@ a routed database, extracts it with the kit's rules, reads the SPEF at both corn
 slew, capacitance and fanout, then setup at SS and hold at FF with the margins of the table
 below. The new and resized cells are legalised with every other cell locked, the nets whose
 pins or cells changed lose their wires, and they are routed again globally and then in detail.
-A round that gains may be followed by another (``eco_max_rounds``), and ``make signoff``
-allows one. The detailed route of a round runs in sessions of its own with the C library's
+A round that gains may be followed by another (``eco_max_rounds``). ``make signoff``
+allows two, and starts the second only while the rounds so far took less than
+``eco_stage_minutes`` (70): in trial eco-2 a second round on run12's database routed
+incrementally in 14 minutes and took hold at FF from -6.4 to -1.9 ps and slew misses from
+164 to 107, but a first round that has to route the whole block again takes about 52
+minutes. The detailed route of a round runs in sessions of its own with the C library's
 default memory arenas: with two arenas its threads waited on each other, and run5's pin
 access had not finished after 51 minutes, where run6's took 10.6 minutes. A round's route
 stops after 20 passes (the detailed route stage needs 13), so that a stalled route drops its

@@ -485,8 +485,18 @@ standard cells without the SRAMs (7,022 um2).
      - not applicable
      - 0 (router)
      - not recorded
+   * - ref
+     - f597ccd, run12's final database, SDC read again after the SPEF (343cc56), 4 threads
+     - timing only (flow's timer on extracted wires)
+     - 117,263
+     - -3.3 at SS, 1 endpoint (run12's log -22.8, sign-off -0.4)
+     - not recorded
+     - -14.7 at FF, -22.2 at SS (run12's log -6.4 at FF, sign-off -14.3)
+     - not applicable
+     - not applicable
+     - 17,740
 
 Each run that decided something has a record beside this table: ``trial-1.rst``,
 ``trial-3.rst`` (which also covers trial-2), ``place-9ae7c17.rst``, ``cts-1.rst`` (runs cts-1
-to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement), ``tree-trials.rst`` (tree-c1 and stall-1), ``run4.rst``, ``grid-2.rst``, ``run5.rst``, ``tree-9.rst``, ``rc-3.rst``, ``run6.rst``, ``band-1.rst``, ``eco-3.rst``, ``run7.rst`` (which also covers hold-1), ``tree-10.rst``, ``run8.rst`` (which also covers grr-1 and eco-accept), ``run9.rst`` (which also covers sel-1), ``run10.rst`` (which also covers clk-1 to clk-3 and st-1), ``run11.rst`` (which also covers eco-se), ``eco-all.rst`` (which also covers gr-base and gr-res) and ``run12.rst`` (which also covers eco-2). From cts-2 on, timing is with propagated clocks at SS for
+to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement), ``tree-trials.rst`` (tree-c1 and stall-1), ``run4.rst``, ``grid-2.rst``, ``run5.rst``, ``tree-9.rst``, ``rc-3.rst``, ``run6.rst``, ``band-1.rst``, ``eco-3.rst``, ``run7.rst`` (which also covers hold-1), ``tree-10.rst``, ``run8.rst`` (which also covers grr-1 and eco-accept), ``run9.rst`` (which also covers sel-1), ``run10.rst`` (which also covers clk-1 to clk-3 and st-1), ``run11.rst`` (which also covers eco-se), ``eco-all.rst`` (which also covers gr-base and gr-res) ``run12.rst`` (which also covers eco-2) and ``ref.rst``. From cts-2 on, timing is with propagated clocks at SS for
 setup and FF for hold; route-1's figures are the sign-off's own, on extracted parasitics.
