@@ -564,6 +564,19 @@ stopped after 6 minutes and the second routed the whole block clean in 40 minute
 (trial eco-all, ten threads) the first attempt stopped after 8 minutes, the second routed the
 whole block with no violation in 52 minutes, and on extracted wires the round took setup at SS
 from -98.9 to -71.8 ps, hold at FF from -81.4 to -3.3 ps and slew misses from 498 to 172.
+Each round also balances the clock gates on the extracted wires before its repair
+(``eco_clock_balance``). The tree's estimate prices every clock net with one fitted RC, and
+the resistance-aware global route takes the long branch nets to M6 and M7, so gates that hang
+off long branches came out early. In run12 the copier FIFO's gates had their flops at 324 to
+330 ps on the repair's placement estimate, level with the ungated flops (325.2 ps), and at
+268 to 277 ps on the extracted wires against the ungated flops' 301.1 ps: they set the flop
+spread's early end. The near port's and far queue's gates kept their estimate within 2 ps
+and set its late end (355.5 ps). A gate whose flops' mean is more than 20 ps
+(``eco_clock_tolerance_ps``) before the ungated flops' mean gets ``BUFx4`` delay buffers
+ahead of its clock pin, about 22 ps each; one more than 20 ps after it loses delay buffers
+that the tree stage put ahead of it. On run12's final database this moved 95 gates (32
+delayed, 63 hastened) and left the gated flops at 281 to 347 ps, the new nets unpriced (trial
+clk-eco, before any route). Whether the routed round keeps that is for the next whole run.
 Extraction's shorts have not been seen in a run of this flow. Each step runs in a session of its own, because the router
 alone takes about 23 GB on this block (22.1 to 23.5 GB in route-1, route-2 and run4).
 

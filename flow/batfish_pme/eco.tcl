@@ -1,5 +1,8 @@
 # Batfish-PME timing ECO on the routed database
 
+# the clock tree's procedures, for the balance of the clock gates
+source $::block_dir/clock.tcl
+
 # In run6 a round's repair took 12 minutes and each routing attempt 45 or
 # more (10 of them in pin access), so make signoff allows one round.
 # An attempt that stops on a pin without access point (DRT-1231) names one
@@ -43,6 +46,24 @@ set eco_route_minutes 75
 # changed design ran 51 minutes for 30,000 of about 70,000 instance groups,
 # against 9 minutes for all of them in the detailed route stage.
 set eco_route_environment {}
+
+# Clock gates balanced on the extracted wires. The tree's estimate prices
+# every clock net at one fitted RC, while the resistance-aware global route
+# takes the long branch nets to M6 and M7. In run12 the copier FIFO's gates
+# hang off such branches: on the placement estimate their flops came at 324
+# to 330 ps with the ungated flops at 325, and on the extracted wires at 268
+# to 277 ps against 301, the flop spread's early end. The gates of the near
+# port and far queue kept their estimate within 2 ps and set its late end
+# (355.5 ps). Each round therefore moves every gate whose flops' mean is
+# more than eco_clock_tolerance_ps from the ungated flops' mean: an early
+# gate gets delay buffers ahead of its clock pin, and a late gate loses
+# delay buffers that the tree stage put there, about eco_clock_delay_ps each.
+# On run12's final wires (trial clk-eco, new nets unpriced) a tolerance of
+# 11 ps moved 179 gates and 20 ps moved 95 (32 delayed, 63 hastened), and
+# both left the gated flops within 281 to 347 ps against 268 to 355.5.
+set eco_clock_balance 1
+set eco_clock_tolerance_ps 20.0
+set eco_clock_delay_ps 22.0
 
 # A round gains when one of these moves by more than its step
 set eco_gain_setup_ps 2.0
@@ -164,6 +185,82 @@ proc eco_gains {before after} {
     set better_tns [expr {$tns < 0 && [dict get $after setup_tns] - $tns > -$tns * $::eco_gain_tns_fraction}]
     set fewer_electrical [expr {[dict get $after slew] + [dict get $after cap] < [dict get $before slew] + [dict get $before cap]}]
     return [expr {$better_setup || $better_hold || $better_tns || $fewer_electrical}]
+}
+
+# Mean clock latency at SS of the ungated flops of clk, and of the flops
+# behind each clock gate
+proc eco_gate_latencies {} {
+    set gated {}
+    set ungated {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        if {![dict exists $corners SS]} continue
+        set term [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+        if {$term eq "NULL"} continue
+        set latency [expr {1e12 * [dict get $corners SS]}]
+        set gate [block_gate_of [$term getNet]]
+        if {$gate eq ""} { lappend ungated $latency } else { dict lappend gated [$gate getName] $latency }
+    }
+    if {![llength $ungated]} { flow_fail "no ungated flop of clk has a clock latency" }
+    return [list [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}] $gated \
+        [tcl::mathfunc::min {*}$ungated] [tcl::mathfunc::max {*}$ungated]]
+}
+
+proc eco_balance_clock_gates {round} {
+    lassign [eco_gate_latencies] target gated low high
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::clock_balance_buffer]
+    set means [dict map {name values} $gated { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+    set earliest [tcl::mathfunc::min {*}[dict values $means]]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set added 0
+    set delayed 0
+    set bypassed 0
+    set hastened 0
+    set stuck 0
+    dict for {name mean} $means {
+        set gate [$block findInst $name]
+        set clock_pin [$gate findITerm CLK]
+        set offset [expr {$target - $mean}]
+        set count [expr {int(abs($offset) / $::eco_clock_delay_ps + 0.5)}]
+        if {$offset > $::eco_clock_tolerance_ps} {
+            lassign [$gate getLocation] x y
+            for {set index 0} {$index < $count} {incr index} {
+                set buffer_name ${name}_delay_eco${round}_$index
+                set buffer [odb::dbInst_create $block $master $buffer_name]
+                set net [odb::dbNet_create $block ${buffer_name}_net]
+                $net setSigType CLOCK
+                set input [$clock_pin getNet]
+                $clock_pin disconnect
+                odb::dbITerm_connect $clock_pin $net
+                odb::dbITerm_connect [$buffer findITerm A] $input
+                odb::dbITerm_connect [$buffer findITerm Y] $net
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+            }
+            incr added $count
+            incr delayed
+        } elseif {$offset < -$::eco_clock_tolerance_ps} {
+            # delay buffers straight ahead of the clock pin, nearest first
+            set removed 0
+            while {$removed < $count} {
+                set net [$clock_pin getNet]
+                set driver [block_driver $net]
+                # names hold brackets, so the prefix is compared as a string
+                if {$driver eq "NULL" || ![string equal -length [string length ${name}_delay_] ${name}_delay_ [$driver getName]]} break
+                if {[llength [$net getITerms]] != 2} break
+                set input [[$driver findITerm A] getNet]
+                $clock_pin disconnect
+                odb::dbITerm_connect $clock_pin $input
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $net
+                incr removed
+            }
+            if {$removed} { incr hastened } else { incr stuck }
+            incr bypassed $removed
+        }
+    }
+    puts [format "FLOW 15_eco round %d clock gates: ungated flops %.1f to %.1f ps, mean %.1f; gate means %.1f to %.1f ps; %d delay buffers ahead of %d early gates, %d bypassed ahead of %d late gates, %d late gates without one" \
+        $round $low $high $target $earliest $latest $added $delayed $bypassed $hastened $stuck]
 }
 
 proc eco_write_dict {file values} {
@@ -378,6 +475,7 @@ proc eco_repair_session {input label round {forced ""}} {
     eco_snapshot
     set cells_before [llength [[ord::get_db_block] getInsts]]
     global_route -start_incremental -congestion_iterations 5 -allow_congestion
+    if {$::eco_clock_balance} { eco_balance_clock_gates $round }
     # No slew or load margin here: with the routed stage's 20% the repair
     # found 742 misses instead of 360 and put in 627 buffers instead of 207,
     # 161 of them in the near port's register band at 95% cell density,
