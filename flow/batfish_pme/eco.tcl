@@ -65,6 +65,21 @@ set eco_clock_balance 1
 set eco_clock_tolerance_ps 20.0
 set eco_clock_delay_ps 22.0
 
+# Nets that break the slew limit on the extracted wires get a stronger
+# driver before the repair. The repair prices each net on its placement
+# estimate, which does not know the router's detours: in trial eco-2 it
+# reported 96 nets repaired and 0 remaining, and 106 slew pins were still
+# there. The nets were detours (run12: net17858 routed 250 um on a 124 um
+# Steiner tree, _015028_ 176 um on 41 um). A buffer that drives such a net
+# becomes eco_slew_buffer, in place, so the net keeps its extracted wire. A
+# buffer inserted behind another driver would leave that wire's extraction
+# on the driver's net until the next extraction, so such nets, and those
+# that a port drives, are left to the repair and the next round. On run12's
+# final wires 57 of the 81 nets had a buffer as driver, and making them
+# BUFx12f took the slew pins from 164 to about 77 (trial clk-eco).
+set eco_slew_drivers 1
+set eco_slew_buffer BUFx12f_ASAP7_75t_L
+
 # A round gains when one of these moves by more than its step
 set eco_gain_setup_ps 2.0
 set eco_gain_hold_ps 2.0
@@ -261,6 +276,52 @@ proc eco_balance_clock_gates {round} {
     }
     puts [format "FLOW 15_eco round %d clock gates: ungated flops %.1f to %.1f ps, mean %.1f; gate means %.1f to %.1f ps; %d delay buffers ahead of %d early gates, %d bypassed ahead of %d late gates, %d late gates without one" \
         $round $low $high $target $earliest $latest $added $delayed $bypassed $hastened $stuck]
+}
+
+proc eco_drive_slew_nets {report round} {
+    set channel [open $report]
+    set lines [split [read $channel] \n]
+    close $channel
+    set block [ord::get_db_block]
+    set section ""
+    set seen {}
+    set resized 0
+    set others 0
+    set ports 0
+    set clocks 0
+    foreach line $lines {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} continue
+        if {$section ne "slew" || ![string match *VIOLATED* $line]} continue
+        set name [lindex $line 0]
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} { set pin [get_ports -quiet $name] }
+        if {$pin eq ""} { flow_fail "slew report $report names $name, which is neither pin nor port" }
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} { incr ports; continue }
+        set driver "NULL"
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver $term }
+        }
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        # clock nets are the tree's
+        if {[$net getSigType] eq "CLOCK" || [string match ICG* $master]} { incr clocks; continue }
+        # odb edits, since the resizer's own commands stop on the mix of
+        # estimated and extracted parasitics (EST-0104)
+        if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(L|SL)$} $master -> size vt]} {
+            if {$size >= 12} continue
+            set stronger [[ord::get_db] findMaster [regsub {_L$} $::eco_slew_buffer _$vt]]
+            if {$stronger eq "NULL"} { flow_fail "no master [regsub {_L$} $::eco_slew_buffer _$vt]" }
+            $inst swapMaster $stronger
+            incr resized
+        } else {
+            incr others
+        }
+    }
+    puts "FLOW 15_eco round $round slew: [dict size $seen] nets over the limit on extracted wires, $resized buffers made $::eco_slew_buffer; $others driven by other cells, $ports by input ports and $clocks clock nets left to the repair"
 }
 
 proc eco_write_dict {file values} {
@@ -476,6 +537,7 @@ proc eco_repair_session {input label round {forced ""}} {
     set cells_before [llength [[ord::get_db_block] getInsts]]
     global_route -start_incremental -congestion_iterations 5 -allow_congestion
     if {$::eco_clock_balance} { eco_balance_clock_gates $round }
+    if {$::eco_slew_drivers} { eco_drive_slew_nets $::build_dir/$label.electrical.rpt $round }
     # No slew or load margin here: with the routed stage's 20% the repair
     # found 742 misses instead of 360 and put in 627 buffers instead of 207,
     # 161 of them in the near port's register band at 95% cell density,
