@@ -576,7 +576,7 @@ and set its late end (355.5 ps). A gate whose flops' mean is more than 20 ps
 ahead of its clock pin, about 22 ps each; one more than 20 ps after it loses delay buffers
 that the tree stage put ahead of it. On run12's final database this moved 95 gates (32
 delayed, 63 hastened) and left the gated flops at 281 to 347 ps, the new nets unpriced (trial
-clk-eco, before any route). Whether the routed round keeps that is for the next whole run.
+clk-eco, before any route). The setting is off: no routed round has used it yet.
 Then every buffer that drives a net over the slew limit on the extracted wires becomes a
 ``BUFx12f`` in place (``eco_slew_drivers``). The repair prices each net on its placement
 estimate, which does not know the router's detours: in trial eco-2 it reported 96 nets
@@ -586,7 +586,7 @@ input port are left to the repair and the next round, since a buffer inserted be
 driver would leave the old wire's extraction on the driver until the next extraction. On
 run12's final wires 57 of the 81 nets over the limit had a buffer as driver, and the slew
 pins went from 164 to about 77; wire-dominated nets such as ``net17858`` (475 to 438 ps)
-stay over.
+stay over. This setting is off too until a routed round has used it.
 Extraction's shorts have not been seen in a run of this flow. Each step runs in a session of its own, because the router
 alone takes about 23 GB on this block (22.1 to 23.5 GB in route-1, route-2 and run4).
 

@@ -61,7 +61,9 @@ set eco_route_environment {}
 # On run12's final wires (trial clk-eco, new nets unpriced) a tolerance of
 # 11 ps moved 179 gates and 20 ps moved 95 (32 delayed, 63 hastened), and
 # both left the gated flops within 281 to 347 ps against 268 to 355.5.
-set eco_clock_balance 1
+# Off until a round with it has been routed and extracted: no whole run or
+# routed trial has used it yet.
+set eco_clock_balance 0
 set eco_clock_tolerance_ps 20.0
 set eco_clock_delay_ps 22.0
 
@@ -76,8 +78,9 @@ set eco_clock_delay_ps 22.0
 # on the driver's net until the next extraction, so such nets, and those
 # that a port drives, are left to the repair and the next round. On run12's
 # final wires 57 of the 81 nets had a buffer as driver, and making them
-# BUFx12f took the slew pins from 164 to about 77 (trial clk-eco).
-set eco_slew_drivers 1
+# BUFx12f took the slew pins from 164 to about 77 (trial clk-eco). Off, as
+# the clock balance is, until a routed round has used it.
+set eco_slew_drivers 0
 set eco_slew_buffer BUFx12f_ASAP7_75t_L
 
 # A round gains when one of these moves by more than its step
