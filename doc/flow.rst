@@ -387,9 +387,9 @@ Clock trees
 ``flow/batfish_pme/clock.tcl`` builds one tree per clock port with the kit's ``BUFx4`` to
 ``BUFx16f`` and a ``BUFx16f`` root, in one run of the tree builder, with sink clusters of at
 most 30 flops within 30 um. Clock wires are estimated with the trunk value of the fitted RC
-(37.6 ohm/um from run12's fit, which the flow reads from commit 460fbaf on; run12 was built
-with run10's 38.0 ohm/um, and run10 itself was
-built with run8's 39.0 ohm/um),
+(37.3 ohm/um from run13's fit, which the flow reads from commit 72de629 on; run13 was built
+with run12's 37.4 ohm/um, run12 with run10's 38.0 ohm/um, and run10 with run8's 39.0
+ohm/um; run13's fit is within 1.74% of run12's on every value),
 because the placement estimate applies the clock value only to trunk nets; leaf nets get the
 signal value. The steps around the tree builder are the block's own:
 
