@@ -17,17 +17,13 @@ relation is allowed.
 
 In scan shift both clock ports are driven at 10 ns from the tester clock.
 
-The clock arrives at the port registers as below, measured on run10's final database with
+The clock arrives at the port registers as below, measured on run13's final database with
 extracted wires (``scripts/clock_trees.tcl``, latency from the clock pin, midway between early
 and late arrival). The chip's own clock tree must deliver ``clk`` and ``reg_clk`` to the pins
 with the skew that the block's SDC allows, and the top's timing adds these latencies. The
-late end of ``clk`` is the south port registers (``near_wdata``), 99.3 ps after the mean at
-SS, which misses the 58.8 ps that the port registers must keep. The flow now re-hangs their
-leaf buffers, and in run11 the port registers spread from 287.9 to 356.7 ps at SS, 50.3 ps
-at most from the mean, which the sign-off's clocks group passed. In run12, with the leaf
-clock nets on the upper layers, the ``clk`` port registers spread from 283.9 to 355.5 ps at
-SS around a mean of 312.1 ps, and the sign-off's port skew is 50.0 ps. The table below is
-still run10's.
+port registers keep within 33.7 ps of the mean at SS in the sign-off's clocks group (run13;
+the limit is 58.8 ps). Earlier runs had the south port registers (``near_wdata``) as the late
+end: 99.3 ps after the mean in run10, 50.3 ps in run11 and 50.0 ps in run12.
 
 .. list-table::
    :header-rows: 1
@@ -38,12 +34,12 @@ still run10's.
      - FF mean (range)
    * - ``clk``
      - 4,791
-     - 326.4 ps (290.5 to 422.5)
-     - 204.3 ps (182.7 to 286.4)
+     - 310.3 ps (284.7 to 339.3)
+     - 190.6 ps (177.5 to 204.9)
    * - ``reg_clk``
      - 34
-     - 343.8 ps (337.2 to 349.2)
-     - 211.2 ps (204.1 to 216.1)
+     - 331.2 ps (329.8 to 336.0)
+     - 201.8 ps (200.1 to 206.1)
 
 Resets
 ------
@@ -163,15 +159,15 @@ same), fed over the 22 M9 pins of each net. The flow's own estimate on a placed 
 In the workload run's mixed phase the sign-off's power analysis of run10 gives 204.7 mW at
 TT: 165.4 mW in the 22 SRAMs and 39.3 mW in standard cells, 13.9 mW of the total in the
 sign-off's clock group. The SRAM figure rests on their typical-only models and the specification's 3 mW for
-each SRAM, so it is an estimate. Run5 gave 204.5 mW and run12 204.6 mW. Leakage at SS is several times that at
+each SRAM, so it is an estimate. Run5 gave 204.5 mW, run12 204.6 mW and run13 204.5 mW. Leakage at SS is several times that at
 TT.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final database into ``build/batfish_pme/handoff``.
-None of them is committed; each rebuilds from the final database. Run10 built every view
-below from its final database (as run5 did), and each read-back check passed (the LEF reads back with its
+None of them is committed; each rebuilds from the final database. Run13 built every view
+below from its final database (as run5 and run10 did), and each read-back check passed (the LEF reads back with its
 3,543 pins and the notch clear; each Liberty has 1,750 setup and hold arcs and 1,779 clock
 arcs; the 13 pins without arcs are ``scan_en`` and ``test_mode``, which func mode holds
 constant, the two supplies, the constant response bits ``ctl_bresp[0]`` and

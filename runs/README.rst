@@ -495,8 +495,48 @@ standard cells without the SRAMs (7,022 um2).
      - not applicable
      - not applicable
      - 17,740
+   * - run13
+     - f597ccd, clean clone of 343cc56, ``make signoff``, 11 threads
+     - whole flow, sign-off and own checks
+     - 118,976 (11,857 hold buffers at the tree, 680 ECO cells in two rounds)
+     - -4.6 at SS, 14 endpoints (sign-off; two ECO rounds kept)
+     - -41.5 (sign-off)
+     - met: +4.1 at FF, +12.2 at SS (sign-off)
+     - 37 in the estimate; 0 after global route
+     - 0
+     - 17,864
+   * - tree-drs
+     - f597ccd, 343cc56 with planned trees on the DRS ready input's cone, 4 threads
+     - global route
+     - 118,551
+     - -9.1 at global route (run13 +0.6)
+     - not recorded
+     - -14.5 at FF at global route
+     - 0 after global route
+     - not run
+     - 17,829
+   * - pb-1
+     - f597ccd, 2505881 with port buffers moved to their pins, 4 threads
+     - global route
+     - 119,291 (12,645 hold buffers)
+     - +0.4 at global route (run13 +0.6)
+     - not recorded
+     - -14.6 at FF at global route
+     - 0 after global route
+     - not run
+     - 17,887
+   * - clk-eco
+     - f597ccd, run12's final database, the ECO's clock balance and slew drivers (a6f4845) without a route, 2 threads
+     - ECO steps only, not routed
+     - 117,263 and the steps' buffers
+     - not applicable
+     - not recorded
+     - not applicable
+     - not applicable
+     - not run
+     - not recorded
 
 Each run that decided something has a record beside this table: ``trial-1.rst``,
 ``trial-3.rst`` (which also covers trial-2), ``place-9ae7c17.rst``, ``cts-1.rst`` (runs cts-1
-to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement), ``tree-trials.rst`` (tree-c1 and stall-1), ``run4.rst``, ``grid-2.rst``, ``run5.rst``, ``tree-9.rst``, ``rc-3.rst``, ``run6.rst``, ``band-1.rst``, ``eco-3.rst``, ``run7.rst`` (which also covers hold-1), ``tree-10.rst``, ``run8.rst`` (which also covers grr-1 and eco-accept), ``run9.rst`` (which also covers sel-1), ``run10.rst`` (which also covers clk-1 to clk-3 and st-1), ``run11.rst`` (which also covers eco-se), ``eco-all.rst`` (which also covers gr-base and gr-res) ``run12.rst`` (which also covers eco-2) and ``ref.rst``. From cts-2 on, timing is with propagated clocks at SS for
+to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement), ``tree-trials.rst`` (tree-c1 and stall-1), ``run4.rst``, ``grid-2.rst``, ``run5.rst``, ``tree-9.rst``, ``rc-3.rst``, ``run6.rst``, ``band-1.rst``, ``eco-3.rst``, ``run7.rst`` (which also covers hold-1), ``tree-10.rst``, ``run8.rst`` (which also covers grr-1 and eco-accept), ``run9.rst`` (which also covers sel-1), ``run10.rst`` (which also covers clk-1 to clk-3 and st-1), ``run11.rst`` (which also covers eco-se), ``eco-all.rst`` (which also covers gr-base and gr-res), ``run12.rst`` (which also covers eco-2), ``ref.rst`` and ``run13.rst`` (which also covers tree-drs, pb-1 and clk-eco). From cts-2 on, timing is with propagated clocks at SS for
 setup and FF for hold; route-1's figures are the sign-off's own, on extracted parasitics.

@@ -8,58 +8,63 @@ level on ASAP7 with 22 SRAMs, built for 850 MHz at SS (0.63 V, 100 C).
 
 ![Routed batfish_pme](doc/layout_routed.png)
 
-The picture shows the final database of run run12: standard-cell density on 4.32 um tiles,
+The picture shows the final database of run run13: standard-cell density on 4.32 um tiles,
 the 22 SRAMs by unit and the pins coloured by interface, on the L-shaped die with the notch
 for the management core in the northeast and the macro-free corridor below it. It is drawn by
 `scripts/layout_dump.tcl` and `scripts/layout_picture.py` (`make picture`), which also draws
-the placed view (`doc/layout_placed.png`, run12).
+the placed view (`doc/layout_placed.png`, run13).
 
 ## Status
 
-The block is **not signed off**. The latest whole run is run12 (`runs/run12.rst`): `make
-signoff` from a clean clone of 8bca882 with an empty build folder ended in **SIGNOFF OPEN**
-(26 groups passed, none failed; slack and electrical open, every miss on the pending list).
-Against run11, the global route is resistance-aware, so the leaf clock nets left M2 and M3,
-and the ECO routes the whole block on its guides after the router's DRT-1231 stop, so its
-round was kept for the first time in a whole run. Setup misses at one endpoint by 0.4 ps,
-hold by 14.3 ps at FF and 21.0 ps at SS, and 152 pins break the slew limit. The table gives
-run12's figures, from the flow of 8bca882; run11 (`runs/run11.rst`) is the run before it.
+The block is **not signed off**. The latest whole run is run13 (`runs/run13.rst`): `make
+signoff` from a clean clone of 343cc56 with an empty build folder and 11 threads ended in
+**SIGNOFF FAIL** (26 groups passed; slack failed, electrical open). The slack group failed
+only because hold met at every corner, so the pending row for hold had nothing under it; that
+row is removed (0daebe2), and every remaining miss is on the pending list. Against run12, each
+stage reads the SDC again once its parasitics are loaded, so port budgets count from the
+register nearest the mean clock arrival on that stage's wires (trial ref), and the ECO ran two
+rounds. Setup misses at 14 endpoints by at most 4.6 ps, on the far port's ready input, and 87
+pins break the slew limit. Hold, the clock trees, the stage margins and the layer RC refit
+are met for the first time. The table gives run13's figures, from the flow of 343cc56; run12
+(`runs/run12.rst`) is the run before it.
 
-The head of main differs from run12's flow only in its layer RC fit, which is run12's (its
-clock wire capacitance 6.01% and M7's 3.53% off run10's fit, which run12 read).
+The head of main differs from run13's flow in three ways, none of them used by a whole run
+yet: the layer RC fit is run13's own (within 1.74% of the fit that run13 read), and the ECO
+file has two new steps, a clock gate balance and stronger drivers for nets over the slew
+limit, both switched off until a routed round has used them (trial clk-eco).
 Release 1.0 stays run5's build of 54b1fe9.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock | 850 MHz (1.176 ns) at SS, hold at every corner | setup -0.4 ps at SS in `func` (1 of 49,610 endpoints), met in `shift`; hold -21.0 ps at SS (105 endpoints), -12.8 ps at TT (160), -14.3 ps at FF (1,162), the same in both modes: **missed** (run11: -96.5 and -81.0) | run12, 8bca882 |
-| Clock, at global route | 850 MHz at SS | +4.5 ps setup at SS, -9.6 ps hold at FF (run11: -67.9 and -68.8) | run12, 8bca882 |
+| Clock | 850 MHz (1.176 ns) at SS, hold at every corner | setup -4.6 ps at SS in `func` (14 of 49,611 endpoints, -41.5 ps in all), met in `shift` and at TT and FF: **missed**; hold +12.2 ps at SS, +10.5 ps at TT, +4.1 ps at FF in both modes: met (run12: -0.4 and -14.3) | run13, 343cc56 |
+| Clock, at global route | 850 MHz at SS | +0.6 ps setup at SS, -14.5 ps hold at FF (run12: +4.5 and -9.6, with port budgets from a register picked on bare wires) | run13, 343cc56 |
 | Copy rate at round trip = `COPY_OUTSTANDING` | 1000 lines per 1000 cycles | 1000 at 16 and at 48, also with host reads on the far tier, under Verilator 5.046 and 5.032 | copy-rate, 3e7613e |
-| Host write to both tier ports | at most 12 cycles | 9 cycles | bench `test=latency`, run12's sign-off |
-| Utilization on the L-shaped core | 52% at the start | 52.1% at the floorplan (netlist cells and SRAMs) | run12, 8bca882 |
-| Die area | at most 59,100 um2 | 241.9 um square bounding box of the L (237.60 um core and 2.16 um margins), 58,525 um2 | run12, 8bca882 |
-| SLVT share of cells | at most 32% | 4.3% in the final database | run12, 8bca882 |
-| Cells | about 100,000 at `COPY_OUTSTANDING` 16 | 91,345 after scan, 103,855 placed, 117,263 in the final database (9,875 hold buffers at the tree, 942 ECO cells) | run12, 8bca882 |
+| Host write to both tier ports | at most 12 cycles | 9 cycles | bench `test=latency`, run13's sign-off |
+| Utilization on the L-shaped core | 52% at the start | 52.1% at the floorplan (netlist cells and SRAMs) | run13, 343cc56 |
+| Die area | at most 59,100 um2 | 241.9 um square bounding box of the L (237.60 um core and 2.16 um margins), 58,525 um2 | run13, 343cc56 |
+| SLVT share of cells | at most 32% | 4.2% in the final database | run13, 343cc56 |
+| Cells | about 100,000 at `COPY_OUTSTANDING` 16 | 91,345 after scan, 103,931 placed, 118,976 in the final database (11,857 hold buffers at the tree, 680 ECO cells in two rounds) | run13, 343cc56 |
 | Setup and hold uncertainty | 35 ps, 10 ps | in the SDC of both modes | |
-| Static IR drop | 3% per rail, 3 mW per SRAM | 15.8 mV (2.25%) in the sign-off's analysis: met | run12, 8bca882 |
-| Slew and capacitance | Liberty and SDC limits | 152 pins over the 320 ps slew limit at SS (51 at TT and FF), capacitance met: **missed** (run11: 477) | run12, 8bca882 |
-| Layer RC correlation on nets over 20 um | median 5%, 95th percentile 12% | median 31.6%, 95th percentile 85.7% on 16,845 nets (signal 30.7%, 85.4%; clock 56.7%, 89.5%): **missed**; the global route's estimate on run5's database gives 24.1% and 60.4% (trial rc-3) | run12, 8bca882 |
-| Layer RC refit | two fits in a row within 2% per value | run12 against run10: resistances within 0.33% per layer, capacitances within 3.53% (M7), clock wire C 6.01%: **missed** (run10 against run8: 2.48%) | run12, 8bca882 |
-| Stage margins | no endpoint that meets timing after the tree misses by over 20 ps after routing | 1 endpoint misses by more than 20 ps (`host_drs_tag[14]`, +42.2 to -22.8 ps; median loss 0.3 ps, 95th percentile 45.0 ps): **missed** (run11: 122) | run12, 8bca882 |
-| Port registers | within 60 um of their pin | every registered port within 60 um | run12, 8bca882 |
-| Clock trees | insertion at most 400 ps, flop skew at most 80 ps at SS | `clk` flops 267.5 to 355.5 ps on extracted wires: insertion met, skew 88.0 ps: **missed** (run11: 429.1 and 142.2) | run12, 8bca882 |
-| Port registers' clock arrival | within 58.8 ps of the mean at SS | 50.0 ps at SS: met in the sign-off's clocks group | run12, 8bca882 |
-| Clock slew | 60 ps at clock pins | met in the sign-off's clocks group | run12, 8bca882 |
-| Global routing | no overflow | none, in 10 minutes | run12, 8bca882 |
-| Detailed routing | no violation | 0 violations, 51 minutes; the ECO's route of the whole block 0 violations | run12, 8bca882 |
-| DRC and LVS | the kit's decks | DRC and LVS groups passed | run12, 8bca882 |
-| Mutants | 85% of 30, 70% of 20 in control | the mutants group passed (run10: 28 of 30, 18 of 20) | run12, 8bca882 |
-| Coverage | 90% of lines and branches | coverage group passed (run10: 100% of 1,086 lines and 540 branches) | run12, 8bca882 |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 15.8 mV (2.25%) in the sign-off's analysis: met | run13, 343cc56 |
+| Slew and capacitance | Liberty and SDC limits | 87 pins over the 320 ps slew limit at SS (41 at TT, 55 at FF), capacitance met: **missed** (run12: 152) | run13, 343cc56 |
+| Layer RC correlation on nets over 20 um | median 5%, 95th percentile 12% | median 31.9%, 95th percentile 87.3% on 16,857 nets (signal 30.9%, 87.1%; clock 58.0%, 92.6%): **missed**; the global route's estimate on run5's database gives 24.1% and 60.4% (trial rc-3) | run13, 343cc56 |
+| Layer RC refit | two fits in a row within 2% per value | run13 against run12: resistances within 0.42%, capacitances within 1.74% (clock wire C): met (run12 against run10: 6.01%) | run13, 72de629 |
+| Stage margins | no endpoint that meets timing after the tree misses by over 20 ps after routing | none on the final database (146 on the detailed route before the ECO; median loss 0.2 ps, 95th percentile 38.6 ps): met (run12: 1) | run13, 343cc56 |
+| Port registers | within 60 um of their pin | every registered port within 60 um | run13, 343cc56 |
+| Clock trees | insertion at most 400 ps, flop skew at most 80 ps at SS | `clk` flops 277.5 to 339.7 ps on extracted wires: insertion and skew (62.2 ps) met (run12: 355.5 and 88.0) | run13, 343cc56 |
+| Port registers' clock arrival | within 58.8 ps of the mean at SS | 33.7 ps at SS: met in the sign-off's clocks group (run12: 50.0) | run13, 343cc56 |
+| Clock slew | 60 ps at clock pins | 33.8 ps: met in the sign-off's clocks group | run13, 343cc56 |
+| Global routing | no overflow | none, in 9 minutes | run13, 343cc56 |
+| Detailed routing | no violation | 0 violations, 40 minutes; both ECO rounds' routes of the whole block 0 violations | run13, 343cc56 |
+| DRC and LVS | the kit's decks | DRC and LVS groups passed | run13, 343cc56 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20: the mutants group passed | run13, 343cc56 |
+| Coverage | 90% of lines and branches | 100% of lines and branches: the coverage group passed | run13, 343cc56 |
 
-Sign-off groups in run12 (`signoff run --record`, both modes): 26 passed (among them rtl,
+Sign-off groups in run13 (`signoff run --record`, both modes): 26 passed (among them rtl,
 equiv, lvs, drc, grid, ir, power, routing, clocks, crossings, bench, coverage, mutants,
-gatesim, macros, sdc, exceptions, constrained and goals); slack and electrical open, every miss
-on the pending list. The total power of the workload run is 204.6 mW at TT, 165.4 mW of it in
-the SRAMs' Liberty figures (an estimate: the SRAM views are typical only).
+gatesim, macros, sdc, exceptions, constrained and goals); electrical open; slack failed on the
+stale hold row alone (see Status). The total power of the workload run is 204.5 mW at TT,
+165.4 mW of it in the SRAMs' Liberty figures (an estimate: the SRAM views are typical only).
 
 ## Closed and open
 
@@ -70,7 +75,7 @@ Closed:
   at commit 0857089. One later change, with its reason from the sign-off's RTL comparison:
   the copy read tracker is sized from the copier table (f597ccd, review row DR-15).
 - Logic equivalence with the RTL: synthesis keeps every flop's RTL name, and the sign-off's
-  RTL comparison and equivalence groups pass on the final netlist (run5 to run12).
+  RTL comparison and equivalence groups pass on the final netlist (run5 to run13).
 - Self-checking testbench with a reference model, twelve runs; 28 of 30 mutants and 18 of
   20 control mutants caught; 100% line and branch coverage, in CI.
 - Copy rate at both ends of the copier table (review finding DR-10, run copy-rate), under
@@ -82,52 +87,53 @@ Closed:
   stage: L-shaped floorplan, pins by interface in data-flow order, SRAMs in facing pairs,
   power grid to M9, scan chains stitched by placement, port registers pulled to their edge,
   clock gates cloned per flop group, enable trees on the copier stall, clock trees on the
-  fitted RC, hold repair at FF, a resistance-aware global route and a detailed route on M2
-  to M7, an ECO stage on extracted wires whose round routes the whole block again when the
-  router stops on a pin without access point, fill, GDS and hand-off views (`make handoff`,
-  run12).
-- Routing: no global-route overflow, a clean detailed route and a clean ECO route (run12;
-  run8 had one M2 spacing violation against the notch's blockage, run10 to run12 none).
-- Port skew at the port registers: 50.0 ps against 58.8 ps in the sign-off's clocks group
-  (run11 and run12).
+  fitted RC, port budgets from the register nearest the mean on each stage's own wires,
+  hold repair at FF, a resistance-aware global route and a detailed route on M2 to M7, an
+  ECO stage on extracted wires with up to two rounds, each of which routes the whole block
+  again when the router stops on a pin without access point, fill, GDS and hand-off views
+  (`make handoff`, run13).
+- Routing: no global-route overflow, a clean detailed route and clean ECO routes (run13;
+  run8 had one M2 spacing violation against the notch's blockage, run10 to run13 none).
+- Port skew at the port registers: 33.7 ps against 58.8 ps in the sign-off's clocks group
+  (run13; run11 and run12 50.0).
+- Hold at every corner in both modes (run13: +4.1 ps at FF, +10.5 at TT, +12.2 at SS). The
+  flow had picked the register that port budgets count from on bare wires, 14 ps after the
+  mean at FF on the extracted wires, so its repair saw input hold paths 14 ps easier than the
+  sign-off did (trial ref); each stage now picks it on its own parasitics.
+- Clock trees: `clk` flops 277.5 to 339.7 ps at SS on extracted wires (62.2 ps against 80,
+  insertion within 400; run13). The cause of the change from run12's 88.0 ps is not traced:
+  run13 ran with 11 threads and its placement differs from global placement on.
+- Stage margins: no endpoint that met setup after the tree's repair misses by more than 20
+  ps on run13's final database.
+- Layer RC refit: run13's fit is within 2% of run12's on every value (1.74% at most).
 - Static IR drop: the redesigned grid (M8 and M9 at 10.8 um, M7 straps over the SRAMs) reads
-  2.25% and 1.95% in the sign-off's analysis (run5, and run10 and run12 the same), against 6.97% and 5.55% on the old grid
+  2.25% and 1.95% in the sign-off's analysis (run5, and run10 to run13 the same), against 6.97% and 5.55% on the old grid
   (route-2). The flow's own estimate on a placed database had read 2.21% and 1.93% (trial
   grid-2).
 - 16 scan chains, one clock each; the scan shift simulation passes through every chain and
   fails on a cut chain (`make scan-shift`, `make scan-shift-fails`).
 
 Open, by class (figures in `signoff/pending`):
-- Setup: -0.4 ps at SS on run12's final database, one endpoint (run11 -96.5 ps). The copier
-  stall, the worst path of every earlier run, now meets timing. The one miss is the DRS ready
-  input into `host_drs_tag[14]`, through a `BUFx24` with 121 loads that the ECO put in.
-- Hold: -14.3 ps at FF (1,162 endpoints), -21.0 ps at SS (105) on run12, worst on input port
-  paths into their port registers. The flow's own timer read -6.4 ps at FF and 3 endpoints on
-  the same route, and the difference is not traced.
-- Electrical: 152 pins over the 320 ps slew limit at SS. The ECO's repair met slew on its
-  estimate, but its route of the whole block made new long wires, and one round is all that
-  `make signoff` has time for.
-- Clock trees: run12's `clk` flops spread from 267.5 to 355.5 ps on extracted wires (88.0 ps
-  against 80); insertion is met. The resistance-aware global route moved the leaf clock nets
-  off M2 and M3 and removed run11's detour of a trunk net, which had been the late end.
-- Stage margins: one endpoint of run12 (`host_drs_tag[14]`; run11 122).
-- Layer RC correlation: 31.6% and 85.7% on run12. Three attempts missed for one cause
+- Setup: -4.6 ps at SS on run13's final database, 14 endpoints, all from the far port's ready
+  input (`far_wready`) into its write data registers. Like the DRS ready input in run12, the
+  input reaches 119 register enables through one `BUFx10`, whose wire to the far gates takes
+  about 167 ps. A planned tree on the DRS ready input's cone (trial tree-drs) gave its
+  endpoints 7.5 ps at global route but cost 9.7 ps elsewhere, and is not in the flow.
+- Electrical: 87 pins over the 320 ps slew limit at SS (run12 152). The ECO's repair prices
+  nets on their placement estimate and does not see the router's detours, and each of
+  run13's two rounds stopped on DRT-1231 and routed the whole block again, making new
+  detours. A step that makes the buffer driving such a net a `BUFx12f` on extracted wires
+  took run12's slew pins from 164 to about 77 before a route (trial clk-eco); it is in the
+  ECO file but off until a routed round has used it.
+- Layer RC correlation: 31.9% and 87.3% on run13. Three attempts missed for one cause
   (route-1's fit, route-2's refit, and the global route's estimate at 24.1% and 60.4% in
   trial rc-3): the detailed router's detours and cuts differ from any earlier estimate net
-  by net. Since run12 many nets run on M6 and M7, where the single signal wire value of the
-  estimate is up to three times the extracted delay.
-- Layer RC refit: consecutive fits (run5, run7, run8, run10, run11 against run8, run12 against
-  run10) differ by 2.16% to 6.01% at most, each time on some capacitance, against 2%. Run12's
-  clock wire capacitance moved 6.01% because its leaf and trunk clock nets now route on the
-  upper layers.
+  by net, and many nets run on M6 and M7, where the single signal wire value of the estimate
+  is up to three times the extracted delay.
 
-A second ECO round on run12's database (trial eco-2, not in the flow) routed without DRT-1231
-and took hold at FF to -1.9 ps and slew pins to 107 on the flow's timer, but setup fell to
--40.5 ps on the same DRS ready path, which wants a planned tree like the stall's.
-
-Not run or not checked: a second ECO round inside `make signoff`, `signoff run --release` on
-any build after run5, and the cause of the hold difference between the flow's timer and the
-sign-off.
+Not run or not checked: a routed round of the ECO's clock balance and slew drivers,
+`signoff run --release` on any build after run5, and the detailed route of trials tree-drs
+and pb-1.
 
 ## Release
 
