@@ -434,6 +434,107 @@ The 226 misses are led by the copier stall's enables into the s3 data gates (fro
 after the tree to -135.2 ps), the far tier's host address registers and the host replay
 gates' enables.
 
+Results on run13
+----------------
+
+Run11 and run12 are in their run records (31.5% and 86.8%, 31.6% and 85.7%). Run13 (``make
+signoff``, flow of commit 343cc56) read run12's fit in every stage, with the resistance-aware
+global route, and its final database is the second ECO round's, each round having routed the
+whole block again (run13's record). ``make rc-correlation`` on it gave:
+
+.. list-table:: Error at the far sink, run13, nets over 20 um
+   :header-rows: 1
+
+   * - Class
+     - Nets
+     - Median
+     - 95th percentile
+     - Mean
+   * - signal
+     - 16,072
+     - 30.9%
+     - 87.1%
+     - -9.3%
+   * - clock, leaf
+     - 600
+     - 59.3%
+     - 83.6%
+     - -54.0%
+   * - clock, trunk
+     - 185
+     - 43.9%
+     - 130.0%
+     - +47.1%
+   * - all
+     - 16,857
+     - 31.9%
+     - 87.3%
+     - -10.3%
+
+The signal nets' routed length is 1.026 times their Steiner length in the median and 1.884
+times at the 95th percentile; 11.5% of them detour by more than a quarter. In the log of
+extracted over estimated delay, the detour term spreads by 0.452 and the resistance term by
+0.473 around medians of +0.051 and -0.064: the detours make nets slower than the estimate,
+and the upper layers (about 15 ohm/um on M6 and M7 against the estimate's 33.9 ohm/um)
+make them faster, net by net. The leaf clock nets extract at 72 ohm/um with their cuts and
+are priced at the signal value (resistance term +0.802); the trunk nets, mostly on the
+upper layers, are priced above their extraction (-0.429). These are the causes of the three
+earlier attempts, and no per-um value removes them, so the row stays pending.
+
+The refit on run13's final database (``make layer-rc RC_RUN=run13``, commit 72de629) moved
+every resistance by at most 0.42% and every capacitance by at most 1.74% (the clock wire's)
+against run12's fit, which run13 read: two fits in a row agree within 2% for the first time.
+Run12's fit had moved the clock wire's capacitance by 6.01% against run10's, when the
+resistance-aware route first put the leaf and trunk clock nets on the upper layers; with the
+same route in both runs the fit settled.
+
+Stage margins on run13 against the tree's repair (setup at SS), from ``make stage-margins``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - Endpoints losing over 20 ps
+     - Missing by over 20 ps
+     - Median loss
+     - 95th percentile
+     - Worst
+   * - 13 groute
+     - global route
+     - 4,458
+     - 0
+     - 1.9 ps
+     - 27.1 ps
+     - 251.3 ps
+   * - 14 droute (before the ECO)
+     - extracted
+     - 6,021
+     - 146
+     - 0.3 ps
+     - 46.3 ps
+     - 266.5 ps
+   * - 15 eco
+     - extracted
+     - 5,246
+     - 0
+     - 0.2 ps
+     - 38.6 ps
+     - 198.9 ps
+   * - 16 final
+     - extracted
+     - 5,246
+     - 0
+     - 0.2 ps
+     - 38.6 ps
+     - 198.9 ps
+
+The target holds on the final database. Before the ECO, 146 endpoints missed by more than 20
+ps, led by the near port's skid select into the copier's buffer data (``u_copier.buffer_data``:
++45.6 ps after the tree's repair, -73.3 ps on the detailed route, +3.5 ps after the ECO). The
+repair's 20 ps setup margin covers the median and the 95th percentile of the loss at every
+stage, but not the worst endpoints, which the ECO then repairs on extracted wires.
+
 What limits the estimate
 ------------------------
 
