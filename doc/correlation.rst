@@ -475,7 +475,8 @@ The signal nets' routed length is 1.026 times their Steiner length in the median
 times at the 95th percentile; 11.5% of them detour by more than a quarter. In the log of
 extracted over estimated delay, the detour term spreads by 0.452 and the resistance term by
 0.473 around medians of +0.051 and -0.064: the detours make nets slower than the estimate,
-and the upper layers (about 15 ohm/um on M6 and M7 against the estimate's 33.9 ohm/um)
+and the upper layers (11.9 and 12.5 ohm/um of wire on M6 and M7 in the fit, against the
+estimate's 33.9 ohm/um)
 make them faster, net by net. The leaf clock nets extract at 72 ohm/um with their cuts and
 are priced at the signal value (resistance term +0.802); the trunk nets, mostly on the
 upper layers, are priced above their extraction (-0.429). These are the causes of the three
