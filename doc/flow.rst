@@ -594,8 +594,8 @@ Margins per stage
 -----------------
 
 Each stage repairs to a margin that the next one is expected to use up. The figures in the
-last column come from run run10, whose ECO round was dropped, so the routed figures are the
-detailed route's (Batfish-PME wire RC correlation, Results on run10).
+last column come from run run13, whose two ECO rounds were kept (Batfish-PME wire RC
+correlation, Results on run13).
 
 .. list-table::
    :header-rows: 1
@@ -607,25 +607,27 @@ detailed route's (Batfish-PME wire RC correlation, Results on run10).
    * - placement and repair (ideal clocks, placement parasitics, SS)
      - 20 ps slack after the 35 ps uncertainty
      - not repaired
-     - worst setup slack went from +17.3 ps after detailed placement to -120.6 ps with the
+     - worst setup slack went from +16.7 ps after detailed placement to -130.8 ps with the
        tree, before its repair
    * - clock tree and repair (propagated clocks, placement parasitics, SS and FF)
      - 20 ps
      - 5 ps at both corners beyond the 10 ps uncertainty
-     - with global-route parasitics the worst setup slack went from +6.0 to -91.1 ps and
-       hold at FF from +2.0 to -69.8 ps; 5,336 endpoints lost over 20 ps, median 1.7 ps,
-       95th percentile 49.7 ps, worst 341.2 ps
+     - with global-route parasitics the worst setup slack went from +10.6 to +0.6 ps and
+       hold at FF from +1.2 to -14.5 ps; 4,458 endpoints lost over 20 ps, none of them met
+       and then missed by over 20 ps, median 1.9 ps, 95th percentile 27.1 ps, worst 251.3 ps
    * - global route (no repair)
      - none
      - none
-     - on extracted parasitics after detailed routing, -135.2 ps setup and -65.5 ps hold at
-       FF; against the tree's repair, 8,188 endpoints lost over 20 ps, 226 of them met and
-       then missed by over 20 ps, median 0.3 ps, 95th percentile 77.6 ps, worst 355.6 ps
+     - on extracted parasitics after detailed routing, -73.3 ps setup and -15.7 ps hold at
+       FF; against the tree's repair, 6,021 endpoints lost over 20 ps, 146 of them met and
+       then missed by over 20 ps, median 0.3 ps, 95th percentile 46.3 ps, worst 266.5 ps
    * - routing and ECO (extracted parasitics)
-     - no endpoint that meets timing after the tree misses by more than 20 ps
-     - 0 ps at FF
-     - the sign-off; run10's ECO met setup (+7.6 ps) and hold (+5.0 ps) on its own estimate
-       with 3,392 cells, but its route did not finish
+     - 20 ps on the ECO's estimate; no endpoint that meets timing after the tree misses by
+       more than 20 ps
+     - 5 ps at FF on the ECO's estimate
+     - after two rounds, -8.7 ps setup and +2.8 ps hold at FF on the flow's extraction; no
+       endpoint that met after the tree misses by more than 20 ps; the sign-off read -4.6 ps
+       setup and +4.1 ps hold at FF
 
 The tree's setup margin of 20 ps does not cover what routing showed. The loss comes from
 long wires that the placement estimate prices too low. In route-2, 1,979 endpoints that met
@@ -679,16 +681,15 @@ when it cannot run, and each has a ``-fails`` target that shows it failing on a 
 Not done yet
 ------------
 
-- A second ECO round. Run12 kept its first round (the first whole run to do so), which took
-  setup at SS from -34.0 to -22.8 ps and hold at FF from -15.9 to -6.4 ps on the flow's
-  extraction, but its route of the whole block left 164 slew pins that no round saw. A round
-  with a whole-block route takes about 55 minutes, so ``make signoff`` allows one.
-- Two fits of the layer RC in a row within 2% per layer. The fits of run5, run7, run8 and
-  run10 moved each resistance by under 0.3%, but some capacitance (and in run10 the clock
-  wire's resistance) by 2.16 to 2.48% each time. Run12's fit moved the clock wire's
-  capacitance by 6.01% and M7's by 3.53%, since its clock nets route on the upper layers.
-  Run12's fit is the flow's from commit 460fbaf.
-- Clock spread within 80 ps on extracted wires. With the resistance-aware global route,
-  run12's ``clk`` flops spread over 88.0 ps (run11 142.2 ps) and the latest flop is at
-  355.5 ps, within the 400 ps limit. The estimate that builds the tree still prices leaf nets
-  at the signal value.
+- An ECO round that routes incrementally inside ``make signoff``. In run13 both rounds
+  stopped on DRT-1231 at an untouched flop's scan enable pin and routed the whole block
+  again, so each round's route made new detours, and the slew pins stayed at 119 on the
+  flow's extraction after both rounds (87 at sign-off). In trial eco-2 the same kind of
+  second round had routed incrementally in 14 minutes.
+- A routed round of the ECO's clock gate balance and slew drivers (``eco_clock_balance``,
+  ``eco_slew_drivers``), which are written and tried on run12's final wires before a route
+  (trial clk-eco), and off.
+- Ready inputs with one enable net of about 120 loads: the DRS ready input in run12 and the
+  far port's write ready in run13 each reach their holding registers' enables through one
+  buffer, and set the worst setup path at sign-off. A planned tree on the DRS ready input's
+  cone (trial tree-drs) did not gain at global route.
