@@ -107,8 +107,16 @@ batfish_pme:slack:hold/*: remove the row"). Setup missed under its pending row.
 - IR drop 2.25% (15.8 mV), workload power 204.5 mW at TT (165.4 mW in the SRAMs' typical
   views), DRC, LVS, equivalence, mutants (28 of 30, 18 of 20) and coverage passed.
 
-With the hold row removed (commit 0daebe2), ``signoff run --only slack,electrical`` on
-run13's build gave the verdict recorded under "Slack and electrical again" below.
+Slack and electrical again: with the hold row removed (commit 0daebe2), ``signoff run
+--only slack,electrical -j 8 --out build/signoff/slack`` on run13's build gave::
+
+    OPEN  slack        35 of 36 items passed, 328 s
+            fail setup/func/SS: -0.004643 ns (at least 0), far_wready to far_wdata[22]$_DFFE_PP_/D;
+            14 of 49611 endpoints miss, by 0.04151 ns in all [open: ...]
+    SIGNOFF PARTIAL batfish_pme (not signed off): 0 passed; open: slack, electrical; not run: ...
+
+so with the pending list of 0daebe2 every miss of run13 is on it; the whole verdict of a run
+of that list would be SIGNOFF OPEN, which no whole run has yet shown.
 
 Own checks: floorplan, scan shift (and its failing case), four-state (and its failing case)
 and port registers passed. Clock trees passed for the first time: ``clk`` flops 277.5 to

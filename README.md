@@ -20,7 +20,8 @@ The block is **not signed off**. The latest whole run is run13 (`runs/run13.rst`
 signoff` from a clean clone of 343cc56 with an empty build folder and 11 threads ended in
 **SIGNOFF FAIL** (26 groups passed; slack failed, electrical open). The slack group failed
 only because hold met at every corner, so the pending row for hold had nothing under it; that
-row is removed (0daebe2), and every remaining miss is on the pending list. Against run12, each
+row is removed (0daebe2), and with it `signoff run --only slack,electrical` on run13's build
+reads both groups open, every remaining miss on the pending list. Against run12, each
 stage reads the SDC again once its parasitics are loaded, so port budgets count from the
 register nearest the mean clock arrival on that stage's wires (trial ref), and the ECO ran two
 rounds. Setup misses at 14 endpoints by at most 4.6 ps, on the far port's ready input, and 87
