@@ -440,6 +440,30 @@ proc block_stall_trees {} {
     puts "FLOW place: [llength $enables] gate enable nets behind the copier stall, $buffers tree buffers"
 }
 
+# Loads behind buffers come back onto the net itself
+proc block_pull_through_buffers {net} {
+    set again 1
+    while {$again} {
+        set again 0
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set load [$term getInst]
+            if {![string match BUF* [[$load getMaster] getName]]} continue
+            set output [block_output_net $load]
+            foreach next [$output getITerms] {
+                if {[$next isInputSignal]} {
+                    $next disconnect
+                    odb::dbITerm_connect $next $net
+                }
+            }
+            odb::dbInst_destroy $load
+            odb::dbNet_destroy $output
+            set again 1
+            break
+        }
+    }
+}
+
 # A tier port's R skid reads its two entries in turn, and the entry select
 # (skid_read_q, one flop) drives the data multiplexers of all 512 return bits
 # and the read return's tier multiplexers behind them: about 1,560 pins spread
@@ -463,27 +487,7 @@ proc block_select_trees {} {
     set index 0
     foreach inst $sources {
         set net [block_output_net $inst]
-        # loads behind buffers come back onto the flop's own net
-        set again 1
-        while {$again} {
-            set again 0
-            foreach term [$net getITerms] {
-                if {![$term isInputSignal]} continue
-                set load [$term getInst]
-                if {![string match BUF* [[$load getMaster] getName]]} continue
-                set output [block_output_net $load]
-                foreach next [$output getITerms] {
-                    if {[$next isInputSignal]} {
-                        $next disconnect
-                        odb::dbITerm_connect $next $net
-                    }
-                }
-                odb::dbInst_destroy $load
-                odb::dbNet_destroy $output
-                set again 1
-                break
-            }
-        }
+        block_pull_through_buffers $net
         set fanout [llength [$net getITerms]]
         set counts [block_buffer_tree $net select_tree_$index]
         incr buffers [tcl::mathop::+ 0 {*}$counts]
@@ -493,4 +497,84 @@ proc block_select_trees {} {
         incr index
     }
     puts "FLOW place: [llength $sources] skid select nets, $buffers tree buffers"
+}
+
+# Whether an instance reaches an output port through at most depth
+# combinational cells
+proc block_reaches_output {inst depth} {
+    set net [block_output_net $inst]
+    if {$net eq "NULL"} { return 0 }
+    foreach port [$net getBTerms] {
+        if {[$port getIoType] eq "OUTPUT"} { return 1 }
+    }
+    if {$depth == 0} { return 0 }
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set load [$term getInst]
+        set master [$load getMaster]
+        if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+        if {[block_reaches_output $load [expr {$depth - 1}]]} { return 1 }
+    }
+    return 0
+}
+
+# The core reset enters at the notch's inner corner and reaches about 1,600
+# synchronous-reset gates, most of them in the remap valid and migrating bits
+# in the northwest leg. Left to the placement repair, it became a chain of
+# eight buffers with 39 to 84 loads each, and its far end set run14's worst
+# setup paths. Each reset port gets a planned tree behind its port buffer,
+# which took the remap registers' worst slack at global route from +2.8 ps
+# (run15) to +401.2 ps (trial rst-2). The first version also put the gates
+# toward the port readies and valids on the tree, and the host outputs fell
+# from +116.8 to +68.3 ps (trial rst-1).
+proc block_reset_trees {} {
+    set block [ord::get_db_block]
+    set buffers 0
+    set index 0
+    foreach name $::reset_tree_ports {
+        set port [$block findBTerm $name]
+        if {$port eq "NULL"} { flow_fail "no port $name for a reset tree" }
+
+        # start behind the port's own buffer
+        set net [$port getNet]
+        set loads {}
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} { lappend loads [$term getInst] }
+        }
+        if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+            flow_fail "port $name has no buffer of its own"
+        }
+        set port_buffer [lindex $loads 0]
+        set net [block_output_net $port_buffer]
+        block_pull_through_buffers $net
+
+        # Gates on a path to an output port (the port readies and valids)
+        # have no clock latency to spend, so they get a buffer of their own
+        # beside the port buffer, off the tree, and the placement repair
+        # buffers their net as one.
+        set direct_buffer [odb::dbInst_create $block [$port_buffer getMaster] reset_direct_$index]
+        set direct [odb::dbNet_create $block reset_direct_${index}_net]
+        odb::dbITerm_connect [$direct_buffer findITerm A] [$port getNet]
+        odb::dbITerm_connect [$direct_buffer findITerm Y] $direct
+        lassign [$port_buffer getLocation] x y
+        $direct_buffer setLocation $x $y
+        $direct_buffer setPlacementStatus PLACED
+        set outputs 0
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal] && [block_reaches_output [$term getInst] $::reset_direct_depth]} {
+                $term disconnect
+                odb::dbITerm_connect $term $direct
+                incr outputs
+            }
+        }
+
+        set fanout [llength [$net getITerms]]
+        set counts [block_buffer_tree $net reset_tree_$index]
+        incr buffers [tcl::mathop::+ 0 {*}$counts]
+        puts [format "FLOW place: reset tree %d from %s on %s, %d pins, %s buffers by level; %d pins toward output ports on %s" \
+            $index $name [$net getName] [expr {$fanout - 1}] \
+            [expr {[llength $counts] ? [join $counts /] : "no"}] $outputs [$direct getName]]
+        incr index
+    }
+    puts "FLOW place: [llength $::reset_tree_ports] reset nets, $buffers tree buffers"
 }

@@ -49,6 +49,8 @@ set stall_tree_pins 12
 set stall_tree_span 30.0
 set stall_tree_buffer BUFx4_ASAP7_75t_L
 set select_tree_sources {u_near_port.skid_read_q* u_far_port.skid_read_q*}
+set reset_tree_ports rst_n
+set reset_direct_depth 4
 
 # repair
 set setup_margin 20

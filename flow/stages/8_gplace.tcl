@@ -18,6 +18,7 @@ block_pull_port_registers
 block_split_clock_gates
 block_stall_trees
 block_select_trees
+block_reset_trees
 
 # chains follow the placement, so they are stitched once cells have a place
 flow_stitch_scan $scan_chains
