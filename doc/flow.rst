@@ -376,6 +376,17 @@ ran south and back. Grouping by span took the stall's worst enable at global rou
 -91.1 to -33.7 ps (trial st-1). The tier ports' skid select nets (about 1,560 and 540 pins)
 get the same trees.
 
+The core reset ``rst_n`` enters at the notch's inner corner and reaches about 1,600
+synchronous-reset gates, most of them on the remap valid and migrating bits in the northwest
+leg. The placement repair made a chain of eight buffers of it, whose far end set run14's worst
+path at sign-off (-11.8 ps). Behind its port buffer the reset now gets the same planned tree.
+Only the few gates that reach an output port within four levels (the port readies and valids,
+which must fall in the cycle of the reset and have no clock latency to spend) stay off the
+tree, on a second buffer beside the port buffer. At global route this took the remap
+registers' worst slack from +2.8 ps (run15) to +401.2 ps and the clock's TNS from -134.5 to
+-58.9 ps, with the host outputs at +151.9 ps and better (trial rst-2). With those gates on the
+tree as well, the host outputs had fallen to +68.3 ps (trial rst-1).
+
 Repair then spreads the tie cells, fixes slew, capacitance and fanout with 20% margin on the
 limits, and repairs setup with the 20 ps margin below, using LVT and SLVT sizes. Detailed
 placement legalizes, and a global route (ten rounds at most) gives the overflow of each layer
@@ -712,9 +723,8 @@ Not done yet
   and tried on run12's final wires before a route (trial clk-eco), and off. The slew drivers
   and split are on and took run14's slew pins from 442 before the ECO to 17 at sign-off after
   one round.
-- A planned tree for the reset. In run14 ``rst_n`` reaches ``u_remap``'s synchronous-reset
-  registers through a chain of eight buffers that the placement repair built (39 to 84 loads
-  each, 65 to 118 ps), and sets the worst setup path at sign-off (-11.8 ps).
+- A whole run with the reset tree, which has been tried up to global route only (trial
+  rst-2).
 - Ready inputs with one enable net of about 120 loads: the DRS ready input in run12 and the
   far port's write ready in run13 each reach their holding registers' enables through one
   buffer, and set the worst setup path at sign-off. A planned tree on the DRS ready input's
