@@ -627,8 +627,8 @@ Margins per stage
 -----------------
 
 Each stage repairs to a margin that the next one is expected to use up. The figures in the
-last column come from run run13, whose two ECO rounds were kept (Batfish-PME wire RC
-correlation, Results on run13).
+last column come from run run15, whose two ECO rounds were kept; ``make stage-margins`` gives
+the endpoint counts on its databases.
 
 .. list-table::
    :header-rows: 1
@@ -640,27 +640,28 @@ correlation, Results on run13).
    * - placement and repair (ideal clocks, placement parasitics, SS)
      - 20 ps slack after the 35 ps uncertainty
      - not repaired
-     - worst setup slack went from +16.7 ps after detailed placement to -130.8 ps with the
+     - worst setup slack went from +20.7 ps after detailed placement to -126.7 ps with the
        tree, before its repair
    * - clock tree and repair (propagated clocks, placement parasitics, SS and FF)
      - 20 ps
      - 5 ps at both corners beyond the 10 ps uncertainty
-     - with global-route parasitics the worst setup slack went from +10.6 to +0.6 ps and
-       hold at FF from +1.2 to -14.5 ps; 4,458 endpoints lost over 20 ps, none of them met
-       and then missed by over 20 ps, median 1.9 ps, 95th percentile 27.1 ps, worst 251.3 ps
+     - with global-route parasitics the worst setup slack went from -3.0 to -16.2 ps and
+       hold at FF from +1.4 to -16.2 ps; 3,968 endpoints lost over 20 ps, none of them met
+       and then missed by over 20 ps, median 1.8 ps, 95th percentile 26.9 ps, worst 234.6 ps
    * - global route (no repair)
      - none
      - none
-     - on extracted parasitics after detailed routing, -73.3 ps setup and -15.7 ps hold at
-       FF; against the tree's repair, 6,021 endpoints lost over 20 ps, 146 of them met and
-       then missed by over 20 ps, median 0.3 ps, 95th percentile 46.3 ps, worst 266.5 ps
+     - on extracted parasitics after detailed routing, -36.3 ps setup and -23.2 ps hold at
+       FF; against the tree's repair, 6,570 endpoints lost over 20 ps, 62 of them met and
+       then missed by over 20 ps, median 0.4 ps, 95th percentile 43.1 ps, worst 265.1 ps
    * - routing and ECO (extracted parasitics)
      - 20 ps on the ECO's estimate; no endpoint that meets timing after the tree misses by
        more than 20 ps
      - 5 ps at FF on the ECO's estimate
-     - after two rounds, -8.7 ps setup and +2.8 ps hold at FF on the flow's extraction; no
-       endpoint that met after the tree misses by more than 20 ps; the sign-off read -4.6 ps
-       setup and +4.1 ps hold at FF
+     - after two rounds, -0.6 ps setup and +2.6 ps hold at FF on the flow's extraction; no
+       endpoint that met after the tree misses by more than 20 ps (median 0.2 ps, 95th
+       percentile 34.3 ps, worst 176.8 ps); the sign-off read +0.1 ps setup and +2.7 ps
+       hold at FF
 
 The tree's setup margin of 20 ps does not cover what routing showed. The loss comes from
 long wires that the placement estimate prices too low. In route-2, 1,979 endpoints that met
@@ -714,18 +715,21 @@ when it cannot run, and each has a ``-fails`` target that shows it failing on a 
 Not done yet
 ------------
 
-- An ECO round that routes incrementally inside ``make signoff``. In run13 both rounds, and
-  in run14 both of its rounds, stopped on DRT-1231 at a flop pin that the round had not
-  touched and routed the whole block again (40 to 50 minutes each), so each round's route
-  makes new detours. In trial eco-2 the same kind of second round had routed incrementally
-  in 14 minutes.
+- An ECO round that routes incrementally inside ``make signoff``. In run13, run14 and run15
+  every round stopped on DRT-1231 at a flop pin that the round had not touched (a data or
+  scan enable pin) and routed the whole block again (40 to 50 minutes each), so each round's
+  route makes new detours. Run15's second round changed 118 nets and still took 58 minutes.
+  In trial eco-2 the same kind of second round had routed incrementally in 14 minutes.
+- Slew on scan enable nets. Run15's 19 slew pins at sign-off are, all but three, scan enable
+  pins of the near port's skid registers in the read-data strip.
 - A routed round of the ECO's clock gate balance (``eco_clock_balance``), which is written
   and tried on run12's final wires before a route (trial clk-eco), and off. The slew drivers
-  and split are on and took run14's slew pins from 442 before the ECO to 17 at sign-off after
-  one round.
+  and split are on and took the slew pins from 442 before the ECO to 17 at sign-off after
+  one round (run14) and to 19 after two (run15).
 - A whole run with the reset tree, which has been tried up to global route only (trial
   rst-2).
 - Ready inputs with one enable net of about 120 loads: the DRS ready input in run12 and the
   far port's write ready in run13 each reach their holding registers' enables through one
   buffer, and set the worst setup path at sign-off. A planned tree on the DRS ready input's
-  cone (trial tree-drs) did not gain at global route.
+  cone (trial tree-drs) did not gain at global route. In run15 the DRS ready input sets the
+  worst path again, met by 0.1 ps.

@@ -566,8 +566,38 @@ standard cells without the SRAMs (7,022 um2).
      - not applicable
      - not run
      - not recorded
+   * - run15
+     - f597ccd, clean clone of beeadc0, ``make signoff``, 11 threads
+     - whole flow, sign-off and own checks
+     - 118,842 (11,543 hold buffers at the tree, 939 ECO cells in two rounds)
+     - +0.1 at SS, met (sign-off; two ECO rounds)
+     - 0 (sign-off)
+     - +2.7 at FF, met (sign-off)
+     - 72 in the estimate; 0 after global route
+     - 0
+     - 17,852
+   * - rst-1
+     - f597ccd, run15's floorplan, a reset tree over every reset load, 4 threads
+     - global route
+     - 118,138 (11,538 hold buffers)
+     - -13.3 at global route (run15 -16.2)
+     - -202.4 at global route (run15 -134.5)
+     - -16.0 at FF at global route
+     - 60 in the estimate; 0 after global route
+     - not run
+     - 17,779
+   * - rst-2
+     - f597ccd, run15's floorplan, the reset tree of 7c3c675, 4 threads
+     - global route
+     - 118,108 (11,508 hold buffers)
+     - -16.0 at global route (run15 -16.2)
+     - -58.9 at global route
+     - -16.0 at FF at global route
+     - 87 in the estimate; 0 after global route
+     - not run
+     - 17,776
 
 Each run that decided something has a record beside this table: ``trial-1.rst``,
 ``trial-3.rst`` (which also covers trial-2), ``place-9ae7c17.rst``, ``cts-1.rst`` (runs cts-1
-to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement), ``tree-trials.rst`` (tree-c1 and stall-1), ``run4.rst``, ``grid-2.rst``, ``run5.rst``, ``tree-9.rst``, ``rc-3.rst``, ``run6.rst``, ``band-1.rst``, ``eco-3.rst``, ``run7.rst`` (which also covers hold-1), ``tree-10.rst``, ``run8.rst`` (which also covers grr-1 and eco-accept), ``run9.rst`` (which also covers sel-1), ``run10.rst`` (which also covers clk-1 to clk-3 and st-1), ``run11.rst`` (which also covers eco-se), ``eco-all.rst`` (which also covers gr-base and gr-res), ``run12.rst`` (which also covers eco-2), ``ref.rst``, ``run13.rst`` (which also covers tree-drs, pb-1 and clk-eco) and ``run14.rst`` (which also covers split and est). From cts-2 on, timing is with propagated clocks at SS for
+to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement), ``tree-trials.rst`` (tree-c1 and stall-1), ``run4.rst``, ``grid-2.rst``, ``run5.rst``, ``tree-9.rst``, ``rc-3.rst``, ``run6.rst``, ``band-1.rst``, ``eco-3.rst``, ``run7.rst`` (which also covers hold-1), ``tree-10.rst``, ``run8.rst`` (which also covers grr-1 and eco-accept), ``run9.rst`` (which also covers sel-1), ``run10.rst`` (which also covers clk-1 to clk-3 and st-1), ``run11.rst`` (which also covers eco-se), ``eco-all.rst`` (which also covers gr-base and gr-res), ``run12.rst`` (which also covers eco-2), ``ref.rst``, ``run13.rst`` (which also covers tree-drs, pb-1 and clk-eco), ``run14.rst`` (which also covers split and est) and ``run15.rst`` (which also covers rst-1 and rst-2). From cts-2 on, timing is with propagated clocks at SS for
 setup and FF for hold; route-1's figures are the sign-off's own, on extracted parasitics.

@@ -6,15 +6,15 @@ batfish_pme,bench_host_requests_per_kcycle,1000
 batfish_pme,bench_mixed_end_ns,30236
 batfish_pme,bench_mixed_start_ns,20828
 batfish_pme,bench_write_latency_cycles,9
-batfish_pme,cell_area_um2,17846.1
+batfish_pme,cell_area_um2,17851.5
 batfish_pme,core_area_um2,56453.8
 batfish_pme,die_area_um2,58525.3
 batfish_pme,excepted_endpoints,0
 batfish_pme,exceptions,4
-batfish_pme,hold_slack_ns,-0.000994
+batfish_pme,hold_slack_ns,0.002682
 batfish_pme,period_ns,1.176
-batfish_pme,power_mw,204.429
-batfish_pme,setup_slack_ns,-0.011805
+batfish_pme,power_mw,204.434
+batfish_pme,setup_slack_ns,0.000101
 batfish_pme,synth_cells,99394
 batfish_pme,timed_endpoints,102778
-batfish_pme,wire_length_um,1.30388e+06
+batfish_pme,wire_length_um,1.3041e+06

@@ -8,75 +8,61 @@ level on ASAP7 with 22 SRAMs, built for 850 MHz at SS (0.63 V, 100 C).
 
 ![Routed batfish_pme](doc/layout_routed.png)
 
-The picture shows the final database of run run13: standard-cell density on 4.32 um tiles,
+The picture shows the final database of run run15: standard-cell density on 4.32 um tiles,
 the 22 SRAMs by unit and the pins coloured by interface, on the L-shaped die with the notch
 for the management core in the northeast and the macro-free corridor below it. It is drawn by
 `scripts/layout_dump.tcl` and `scripts/layout_picture.py` (`make picture`), which also draws
-the placed view (`doc/layout_placed.png`, run13).
+the placed view (`doc/layout_placed.png`, run15).
 
 ## Status
 
-The block is **not signed off**. The latest whole run is run13 (`runs/run13.rst`): `make
-signoff` from a clean clone of 343cc56 with an empty build folder and 11 threads ended in
-**SIGNOFF FAIL** (26 groups passed; slack failed, electrical open). The slack group failed
-only because hold met at every corner, so the pending row for hold had nothing under it; that
-row is removed (0daebe2), and with it `signoff run --only slack,electrical` on run13's build
-reads both groups open, every remaining miss on the pending list. Against run12, each
-stage reads the SDC again once its parasitics are loaded, so port budgets count from the
-register nearest the mean clock arrival on that stage's wires (trial ref), and the ECO ran two
-rounds. Setup misses at 14 endpoints by at most 4.6 ps, on the far port's ready input, and 87
-pins break the slew limit. Hold, the clock trees, the stage margins and the layer RC refit
-are met for the first time. The table gives run13's figures, from the flow of 343cc56; run12
-(`runs/run12.rst`) is the run before it.
+The block is **not signed off**. The latest whole run is run15 (`runs/run15.rst`): `make
+signoff` from a clean clone of beeadc0 with an empty build folder and 11 threads ended in
+**SIGNOFF FAIL** (26 groups passed; slack failed, electrical open). Setup and hold are met at
+every corner in both modes for the first time (setup +0.1 ps at SS, hold +2.7 ps at FF), so
+slack failed only on its two pending rows, under which nothing failed any more; they are
+removed, and with that `signoff run --only slack,electrical` on run15's build reads slack
+passed and electrical open, every remaining miss on the pending list. What still stands
+between the block and SIGNOFF PASS is 19 slew pins at SS (6 at TT, 6 at FF), most of them
+scan enable pins of the near port's skid registers, and the layer RC correlation target. The table gives run15's figures, from the
+flow of beeadc0, with the earlier figure where it differs.
 
-The latest run is run14 (`runs/run14.rst`), on the ECO of the head of main: the drivers of
-nets over the slew limit on the extracted wires become stronger in place, a net still over
-the limit gets a buffer halfway to its sinks, the round reads its SPEF again after those
-edits, and a route of the whole block after DRT-1231 gets the detailed route stage's passes
-(trials split and est). It is **not a clean whole run**: it began as `make signoff` on a
-clean clone of 8c26bdb, its ECO stopped twice on causes that commits 04581e0 and d60e8a8
-then fixed, and it was resumed each time in the same build folder (the stages up to the
-detailed route kept their databases, and the global route wrote a bit-identical one again).
-Its ECO's second round was stopped by hand during its route so that the run ended within the
-working session, and the stage ended on the first round, as it is written to do. The
-sign-off on its final database read setup -11.8 ps at SS (64 endpoints, now on the reset's
-buffer chain into `u_remap`), hold -1.0 ps at FF at one endpoint, and **17 slew pins at SS**
-(run13: 87), with clock trees, stage margins, DRC, LVS, IR and the other groups passing.
-In the table a run14 figure is given beside run13's where run14 measured it; the verdict
-that counts is still run13's, from a clean run of 343cc56.
-Release 1.0 stays run5's build of 54b1fe9.
+The head of main adds a planned tree for the core reset (7c3c675). It took the remap
+registers' worst slack at global route from +2.8 to +401.2 ps (trial rst-2), where run15 has
+them at +3.1 ps on the flow's timer on its final database, but it has not been through a
+whole run.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock | 850 MHz (1.176 ns) at SS, hold at every corner | setup -4.6 ps at SS in `func` (14 of 49,611 endpoints, -41.5 ps in all), met in `shift` and at TT and FF: **missed**; hold +12.2 ps at SS, +10.5 ps at TT, +4.1 ps at FF in both modes: met (run12: -0.4 and -14.3). Run14: setup -11.8 ps (64 endpoints, the reset chain), hold -1.0 ps at FF (1 endpoint) | run13, 343cc56; run14, 04581e0/d60e8a8 |
-| Clock, at global route | 850 MHz at SS | +0.6 ps setup at SS, -14.5 ps hold at FF (run12: +4.5 and -9.6, with port budgets from a register picked on bare wires) | run13, 343cc56 |
+| Clock | 850 MHz (1.176 ns) at SS, hold at every corner | setup +0.1 ps at SS in `func` (`host_drs_ready` to `host_drs_data[211]`), +5.03 ns in `shift` (10 ns clocks), met at TT and FF; hold +2.7 ps at FF in both modes: **met** (run13: setup -4.6 ps; run14: -11.8 ps and hold -1.0 ps) | run15, beeadc0 |
+| Clock, at global route | 850 MHz at SS | -16.2 ps setup at SS, -16.2 ps hold at FF (30 endpoints below zero); -16.0 ps and 19 endpoints with the reset tree (trial rst-2) | run15, beeadc0; rst-2, 7c3c675 |
 | Copy rate at round trip = `COPY_OUTSTANDING` | 1000 lines per 1000 cycles | 1000 at 16 and at 48, also with host reads on the far tier, under Verilator 5.046 and 5.032 | copy-rate, 3e7613e |
-| Host write to both tier ports | at most 12 cycles | 9 cycles | bench `test=latency`, run13's sign-off |
-| Utilization on the L-shaped core | 52% at the start | 52.1% at the floorplan (netlist cells and SRAMs) | run13, 343cc56 |
-| Die area | at most 59,100 um2 | 241.9 um square bounding box of the L (237.60 um core and 2.16 um margins), 58,525 um2 | run13, 343cc56 |
-| SLVT share of cells | at most 32% | 4.2% in the final database | run13, 343cc56 |
-| Cells | about 100,000 at `COPY_OUTSTANDING` 16 | 91,345 after scan, 103,931 placed, 118,976 in the final database (11,857 hold buffers at the tree, 680 ECO cells in two rounds). Run14: 118,795 (11,543 hold buffers, 892 ECO cells in one round) | run13, 343cc56; run14, d60e8a8 |
+| Host write to both tier ports | at most 12 cycles | 9 cycles | bench `test=latency`, run15's sign-off |
+| Utilization on the L-shaped core | 52% at the start | 52.1% at the floorplan (netlist cells and SRAMs) | run15, beeadc0 |
+| Die area | at most 59,100 um2 | 241.9 um square bounding box of the L (237.60 um core and 2.16 um margins), 58,525 um2 | run15, beeadc0 |
+| SLVT share of cells | at most 32% | 4.2% in the final database | run15, beeadc0 |
+| Cells | about 100,000 at `COPY_OUTSTANDING` 16 | 91,345 after scan, 103,913 placed, 118,842 in the final database (11,543 hold buffers at the tree, 939 ECO cells in two rounds) | run15, beeadc0 |
 | Setup and hold uncertainty | 35 ps, 10 ps | in the SDC of both modes | |
-| Static IR drop | 3% per rail, 3 mW per SRAM | 15.8 mV (2.25%) in the sign-off's analysis: met | run13, 343cc56 |
-| Slew and capacitance | Liberty and SDC limits | 87 pins over the 320 ps slew limit at SS (41 at TT, 55 at FF), capacitance met: **missed** (run12: 152). Run14: 17 at SS, 1 at TT, 0 at FF, worst 0.346 ns | run13, 343cc56; run14, d60e8a8 |
-| Layer RC correlation on nets over 20 um | median 5%, 95th percentile 12% | median 31.9%, 95th percentile 87.3% on 16,857 nets (signal 30.9%, 87.1%; clock 58.0%, 92.6%): **missed**; the global route's estimate on run5's database gives 24.1% and 60.4% (trial rc-3). Run14: 31.7%, 87.6% on 16,648 nets | run13, 343cc56; run14, d60e8a8 |
-| Layer RC refit | two fits in a row within 2% per value | run13 against run12: resistances within 0.42%, capacitances within 1.74% (clock wire C): met (run12 against run10: 6.01%) | run13, 72de629 |
-| Stage margins | no endpoint that meets timing after the tree misses by over 20 ps after routing | none on the final database (146 on the detailed route before the ECO; median loss 0.2 ps, 95th percentile 38.6 ps): met (run12: 1). Run14: none (62 before the ECO) | run13, 343cc56; run14, d60e8a8 |
-| Port registers | within 60 um of their pin | every registered port within 60 um | run13, 343cc56 |
-| Clock trees | insertion at most 400 ps, flop skew at most 80 ps at SS | `clk` flops 277.5 to 339.7 ps on extracted wires: insertion and skew (62.2 ps) met (run12: 355.5 and 88.0). Run14: 273.0 to 350.5 ps (77.6 ps), met | run13, 343cc56; run14, d60e8a8 |
-| Port registers' clock arrival | within 58.8 ps of the mean at SS | 33.7 ps at SS: met in the sign-off's clocks group (run12: 50.0) | run13, 343cc56 |
-| Clock slew | 60 ps at clock pins | 33.8 ps: met in the sign-off's clocks group | run13, 343cc56 |
-| Global routing | no overflow | none, in 9 minutes | run13, 343cc56 |
-| Detailed routing | no violation | 0 violations, 40 minutes; both ECO rounds' routes of the whole block 0 violations | run13, 343cc56 |
-| DRC and LVS | the kit's decks | DRC and LVS groups passed | run13, 343cc56 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20: the mutants group passed | run13, 343cc56 |
-| Coverage | 90% of lines and branches | 100% of lines and branches: the coverage group passed | run13, 343cc56 |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 15.8 mV (2.25%) on VDD, 1.95% on VSS in the sign-off's analysis: met | run15, beeadc0 |
+| Slew and capacitance | Liberty and SDC limits | 19 pins over the 320 ps slew limit at SS (6 at TT, 6 at FF, worst 0.342 ns), capacitance met: **missed** (run13: 87 at SS; run14: 17) | run15, beeadc0 |
+| Layer RC correlation on nets over 20 um | median 5%, 95th percentile 12% | median 32.1%, 95th percentile 87.6% on 16,688 nets (signal 31.1%, 87.6%; clock 57.8%, 89.1%): **missed**; the global route's estimate on run5's database gives 24.1% and 60.4% (trial rc-3) | run15, beeadc0 |
+| Layer RC refit | two fits in a row within 2% per value | run13 against run12: resistances within 0.42%, capacitances within 1.74% (clock wire C): met; no refit from run14 or run15 | run13, 72de629 |
+| Stage margins | no endpoint that meets timing after the tree misses by over 20 ps after routing | none on the final database (62 on the detailed route before the ECO; median loss 0.2 ps, 95th percentile 34.3 ps): met | run15, beeadc0 |
+| Port registers | within 60 um of their pin | every registered port within 60 um | run15, beeadc0 |
+| Clock trees | insertion at most 400 ps, flop skew at most 80 ps at SS | `clk` flops 272.7 to 352.0 ps on extracted wires: insertion and skew (79.2 ps) met (run13: 62.2 ps) | run15, beeadc0 |
+| Port registers' clock arrival | within 58.8 ps of the mean at SS | 42.3 ps at SS: met in the sign-off's clocks group (run13: 33.7) | run15, beeadc0 |
+| Clock slew | 60 ps at clock pins | 32.4 ps: met in the sign-off's clocks group | run15, beeadc0 |
+| Global routing | no overflow | none, in 11 minutes | run15, beeadc0 |
+| Detailed routing | no violation | 0 violations, 53 minutes; both ECO rounds' routes of the whole block 0 violations | run15, beeadc0 |
+| DRC and LVS | the kit's decks | DRC and LVS groups passed | run15, beeadc0 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20: the mutants group passed | run15, beeadc0 |
+| Coverage | 90% of lines and branches | 100% of lines and branches: the coverage group passed | run15, beeadc0 |
 
-Sign-off groups in run13 (`signoff run --record`, both modes): 26 passed (among them rtl,
+Sign-off groups in run15 (`signoff run --record`, both modes): 26 passed (among them rtl,
 equiv, lvs, drc, grid, ir, power, routing, clocks, crossings, bench, coverage, mutants,
 gatesim, macros, sdc, exceptions, constrained and goals); electrical open; slack failed on the
-stale hold row alone (see Status). The total power of the workload run is 204.5 mW at TT,
-165.4 mW of it in the SRAMs' Liberty figures (an estimate: the SRAM views are typical only).
+two stale pending rows alone (see Status). The total power of the workload run is 204.4 mW at
+TT, most of it in the SRAMs' Liberty figures, which are typical only, so power is an estimate.
 
 ## Closed and open
 
@@ -87,7 +73,7 @@ Closed:
   at commit 0857089. One later change, with its reason from the sign-off's RTL comparison:
   the copy read tracker is sized from the copier table (f597ccd, review row DR-15).
 - Logic equivalence with the RTL: synthesis keeps every flop's RTL name, and the sign-off's
-  RTL comparison and equivalence groups pass on the final netlist (run5 to run13).
+  RTL comparison and equivalence groups pass on the final netlist (run5 to run15).
 - Self-checking testbench with a reference model, twelve runs; 28 of 30 mutants and 18 of
   20 control mutants caught; 100% line and branch coverage, in CI.
 - Copy rate at both ends of the copier table (review finding DR-10, run copy-rate), under
@@ -98,60 +84,60 @@ Closed:
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS with a database per
   stage: L-shaped floorplan, pins by interface in data-flow order, SRAMs in facing pairs,
   power grid to M9, scan chains stitched by placement, port registers pulled to their edge,
-  clock gates cloned per flop group, enable trees on the copier stall, clock trees on the
+  clock gates cloned per flop group, enable trees on the copier stall and the skid selects
+  (and, at the head, on the core reset), clock trees on the
   fitted RC, port budgets from the register nearest the mean on each stage's own wires,
   hold repair at FF, a resistance-aware global route and a detailed route on M2 to M7, an
   ECO stage on extracted wires with up to three rounds, each of which routes the whole block
   again when the router stops on a pin without access point, fill, GDS and hand-off views
-  (`make handoff`, run13).
-- Routing: no global-route overflow, a clean detailed route and clean ECO routes (run13;
-  run8 had one M2 spacing violation against the notch's blockage, run10 to run13 none).
-- Port skew at the port registers: 33.7 ps against 58.8 ps in the sign-off's clocks group
-  (run13; run11 and run12 50.0).
-- Hold at every corner in both modes (run13: +4.1 ps at FF, +10.5 at TT, +12.2 at SS). The
-  flow had picked the register that port budgets count from on bare wires, 14 ps after the
-  mean at FF on the extracted wires, so its repair saw input hold paths 14 ps easier than the
-  sign-off did (trial ref); each stage now picks it on its own parasitics.
-- Clock trees: `clk` flops 277.5 to 339.7 ps at SS on extracted wires (62.2 ps against 80,
-  insertion within 400; run13). The cause of the change from run12's 88.0 ps is not traced:
-  run13 ran with 11 threads and its placement differs from global placement on.
+  (`make handoff`, run15).
+- Setup at every corner in both modes (run15: +0.1 ps at SS in `func`). The second ECO round
+  took the flow's worst setup from -23.1 to -0.6 ps on its extraction; run13 had missed by
+  4.6 ps and run14, with one round, by 11.8 ps.
+- Hold at every corner in both modes (run15: +2.7 ps at FF; run13: +4.1 ps). The flow had
+  picked the register that port budgets count from on bare wires, 14 ps after the mean at FF
+  on the extracted wires, so its repair saw input hold paths 14 ps easier than the sign-off
+  did (trial ref); each stage now picks it on its own parasitics.
+- Routing: no global-route overflow, a clean detailed route and clean ECO routes (run15;
+  run8 had one M2 spacing violation against the notch's blockage, run10 to run15 none).
+- Port skew at the port registers: 42.3 ps against 58.8 ps in the sign-off's clocks group
+  (run15; run13 33.7).
+- Clock trees: `clk` flops 272.7 to 352.0 ps at SS on extracted wires (79.2 ps against 80,
+  insertion within 400; run15). Run13 read 62.2 ps and run14 77.6 ps; the cause of the
+  growth is not traced, and the spread leaves little room.
 - Stage margins: no endpoint that met setup after the tree's repair misses by more than 20
-  ps on run13's final database.
+  ps on run15's final database (62 on the detailed route before the ECO).
 - Layer RC refit: run13's fit is within 2% of run12's on every value (1.74% at most).
 - Static IR drop: the redesigned grid (M8 and M9 at 10.8 um, M7 straps over the SRAMs) reads
-  2.25% and 1.95% in the sign-off's analysis (run5, and run10 to run13 the same), against 6.97% and 5.55% on the old grid
+  2.25% and 1.95% in the sign-off's analysis (run5, and run10 to run15 the same), against 6.97% and 5.55% on the old grid
   (route-2). The flow's own estimate on a placed database had read 2.21% and 1.93% (trial
   grid-2).
 - 16 scan chains, one clock each; the scan shift simulation passes through every chain and
   fails on a cut chain (`make scan-shift`, `make scan-shift-fails`).
 
 Open, by class (figures in `signoff/pending`):
-- Setup: -4.6 ps at SS on run13's final database (14 endpoints, the far port's ready input
-  `far_wready`, whose 119 register enables hang on one `BUFx10`), and -11.8 ps on run14's (64
-  endpoints). In run14 the ECO's split step had taken the ready net off the worst list, and
-  the worst paths are the reset `rst_n` into `u_remap`'s synchronous-reset registers through
-  a chain of eight buffers that the placement repair built, each with 39 to 84 loads and 65
-  to 118 ps. A planned reset tree, as the copier stall has, is the fix it points to; it is
-  not written.
-- Hold: met in run13 at every corner; -1.0 ps at FF at one endpoint in run14, whose ECO ended
-  on its first round because the second round's route was stopped by hand (its repair had met
-  hold on the estimate).
-- Electrical: 87 slew pins at SS in run13 and 17 in run14 (1 at TT, 0 at FF). Run14's ECO
-  makes the drivers of nets over the limit stronger on the extracted wires and splits the
-  nets that a stronger driver can't mend; its round's route of the whole block after
-  DRT-1231 made the detours that the 17 pins sit on.
-- Layer RC correlation: 31.9% and 87.3% on run13, 31.7% and 87.6% on run14. Three attempts
+- Electrical: 19 slew pins at SS, 6 at TT and 6 at FF in run15 (run13 87 at SS, run14 17).
+  All but three of them are scan enable pins of the near port's skid registers, in the
+  read-data strip that stays 95% full. The ECO makes the drivers of nets over the limit
+  stronger on the extracted wires and splits the nets that a stronger driver can't mend, but
+  each round's route of the whole block after DRT-1231 makes new detours that its repair had
+  not seen (the flow's extraction read 22 pins after the second round).
+- Layer RC correlation: 32.1% and 87.6% on run15 (run13 31.9% and 87.3%). Three attempts
   missed for one cause (route-1's fit, route-2's refit, and the global route's estimate at
   24.1% and 60.4% in trial rc-3): the detailed router's detours and cuts differ from any
   earlier estimate net by net, and many nets run on M6 and M7, where the single signal wire
   value of the estimate is up to three times the extracted delay.
 - Every ECO round since run10 has stopped once on DRT-1231 at a flop pin that the round had
-  not touched, and then routed the whole block again (40 to 50 minutes a round). That cost
-  is why run14's second round was stopped.
+  not touched, and then routed the whole block again. In run15 the second round changed 118
+  nets and still took 58 minutes, 44 of them in that route, so the stage's 100 minutes allow
+  two rounds.
+- Timing margin: run15 meets setup by 0.1 ps, and its reset chain into `u_remap` stands at
+  +3.1 ps on the flow's timer. The reset tree at the head (7c3c675) is written for it and
+  tried to global route (trial rst-2), not run whole.
 
-Not run or not checked: a clean whole run of the head of main; a routed round of the ECO's
-clock balance; `signoff run --release` on any build after run5; the detailed route of
-trials tree-drs and pb-1; a layer RC refit from run14.
+Not run or not checked: a whole run of the head of main (the reset tree); a routed round of
+the ECO's clock balance; the detailed route of trials tree-drs, pb-1 and rst-2; a layer RC
+refit from run14 or run15.
 
 ## Release
 
