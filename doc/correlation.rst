@@ -536,6 +536,81 @@ ps, led by the near port's skid select into the copier's buffer data (``u_copier
 repair's 20 ps setup margin covers the median and the 95th percentile of the loss at every
 stage, but not the worst endpoints, which the ECO then repairs on extracted wires.
 
+Results on run15
+----------------
+
+Run15 (``make signoff``, flow of commit beeadc0) read run13's fit in every stage, and its final
+database is again the second ECO round's, each round having routed the whole block again
+(run15's record). ``make rc-correlation`` on it gave:
+
+.. list-table:: Error at the far sink, run15, nets over 20 um
+   :header-rows: 1
+
+   * - Class
+     - Nets
+     - Median
+     - 95th percentile
+     - Mean
+   * - signal
+     - 15,903
+     - 31.1%
+     - 87.6%
+     - -10.1%
+   * - clock, leaf
+     - 600
+     - 59.9%
+     - 83.5%
+     - -54.6%
+   * - clock, trunk
+     - 185
+     - 43.2%
+     - 125.3%
+     - +44.7%
+   * - all
+     - 16,688
+     - 32.1%
+     - 87.6%
+     - -11.1%
+
+The signal nets' routed length is 1.027 times their Steiner length in the median and 1.873
+times at the 95th percentile, and the detour and resistance terms spread by 0.466 and 0.473,
+as in run13. No refit was made from run15. Stage margins against the tree's repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - Endpoints losing over 20 ps
+     - Missing by over 20 ps
+     - Median loss
+     - 95th percentile
+     - Worst
+   * - 13 groute
+     - global route
+     - 3,968
+     - 0
+     - 1.8 ps
+     - 26.9 ps
+     - 234.6 ps
+   * - 14 droute (before the ECO)
+     - extracted
+     - 6,570
+     - 62
+     - 0.4 ps
+     - 43.1 ps
+     - 265.1 ps
+   * - 15 eco and 16 final
+     - extracted
+     - 5,276
+     - 0
+     - 0.2 ps
+     - 34.3 ps
+     - 176.8 ps
+
+The stage margin target holds on the final database, and the correlation target is missed
+for the same causes as before.
+
 What limits the estimate
 ------------------------
 
