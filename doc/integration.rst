@@ -17,13 +17,14 @@ relation is allowed.
 
 In scan shift both clock ports are driven at 10 ns from the tester clock.
 
-The clock arrives at the port registers as below, measured on run13's final database with
+The clock arrives at the port registers as below, measured on run15's final database with
 extracted wires (``scripts/clock_trees.tcl``, latency from the clock pin, midway between early
 and late arrival). The chip's own clock tree must deliver ``clk`` and ``reg_clk`` to the pins
 with the skew that the block's SDC allows, and the top's timing adds these latencies. The
-port registers keep within 33.7 ps of the mean at SS in the sign-off's clocks group (run13;
-the limit is 58.8 ps). Earlier runs had the south port registers (``near_wdata``) as the late
-end: 99.3 ps after the mean in run10, 50.3 ps in run11 and 50.0 ps in run12.
+port registers keep within 42.3 ps of the mean at SS in the sign-off's clocks group (run15;
+the limit is 58.8 ps; run13 33.7 ps). Earlier runs had the south port registers
+(``near_wdata``) as the late end: 99.3 ps after the mean in run10, 50.3 ps in run11 and 50.0
+ps in run12.
 
 .. list-table::
    :header-rows: 1
@@ -34,12 +35,12 @@ end: 99.3 ps after the mean in run10, 50.3 ps in run11 and 50.0 ps in run12.
      - FF mean (range)
    * - ``clk``
      - 4,791
-     - 310.3 ps (284.7 to 339.3)
-     - 190.6 ps (177.5 to 204.9)
+     - 310.9 ps (287.5 to 350.1)
+     - 191.0 ps (176.0 to 211.0)
    * - ``reg_clk``
      - 34
-     - 331.2 ps (329.8 to 336.0)
-     - 201.8 ps (200.1 to 206.1)
+     - 310.8 ps (309.6 to 312.8)
+     - 188.7 ps (187.0 to 190.8)
 
 Resets
 ------
@@ -159,7 +160,7 @@ same), fed over the 22 M9 pins of each net. The flow's own estimate on a placed 
 In the workload run's mixed phase the sign-off's power analysis of run10 gives 204.7 mW at
 TT: 165.4 mW in the 22 SRAMs and 39.3 mW in standard cells, 13.9 mW of the total in the
 sign-off's clock group. The SRAM figure rests on their typical-only models and the specification's 3 mW for
-each SRAM, so it is an estimate. Run5 gave 204.5 mW, run12 204.6 mW and run13 204.5 mW. Leakage at SS is several times that at
+each SRAM, so it is an estimate. Run5 gave 204.5 mW, run12 204.6 mW, run13 204.5 mW and run15 204.4 mW. Leakage at SS is several times that at
 TT.
 
 Hand-off views
