@@ -574,7 +574,9 @@ database is again the second ECO round's, each round having routed the whole blo
 
 The signal nets' routed length is 1.027 times their Steiner length in the median and 1.873
 times at the 95th percentile, and the detour and resistance terms spread by 0.466 and 0.473,
-as in run13. No refit was made from run15. Stage margins against the tree's repair:
+as in run13. A fit on run15's final database, not committed, lies within 1.70% of run13's fit
+on every layer and via value, and its clock wire resistance 2.47% lower. Stage margins
+against the tree's repair:
 
 .. list-table::
    :header-rows: 1

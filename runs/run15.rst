@@ -123,8 +123,10 @@ port registers, clock trees and stage margins passed; layer RC correlation faile
 - Layer RC correlation: median 32.1%, 95th percentile 87.6% on 16,688 nets (signal 31.1% and
   87.6% on 15,903, clock 57.8% and 89.1% on 785).
 
-No layer RC refit was made from run15; run13's fit, which agreed with run12's within 2%, stays
-the flow's.
+A layer RC fit on run15's final database (``scripts/fit_layer_rc.tcl`` to a scratch file, not
+committed) lies within 1.70% of run13's fit on every layer and via value (M7 capacitance the
+most), and its clock wire resistance 2.47% lower. Run13's fit, which agreed with run12's
+within 2%, stays the flow's, so that the next run differs from run15 by the reset tree alone.
 
 .. list-table:: Before and after, sign-off figures (own checks for the last three rows)
    :header-rows: 1

@@ -46,7 +46,7 @@ whole run.
 | Static IR drop | 3% per rail, 3 mW per SRAM | 15.8 mV (2.25%) on VDD, 1.95% on VSS in the sign-off's analysis: met | run15, beeadc0 |
 | Slew and capacitance | Liberty and SDC limits | 19 pins over the 320 ps slew limit at SS (6 at TT, 6 at FF, worst 0.342 ns), capacitance met: **missed** (run13: 87 at SS; run14: 17) | run15, beeadc0 |
 | Layer RC correlation on nets over 20 um | median 5%, 95th percentile 12% | median 32.1%, 95th percentile 87.6% on 16,688 nets (signal 31.1%, 87.6%; clock 57.8%, 89.1%): **missed**; the global route's estimate on run5's database gives 24.1% and 60.4% (trial rc-3) | run15, beeadc0 |
-| Layer RC refit | two fits in a row within 2% per value | run13 against run12: resistances within 0.42%, capacitances within 1.74% (clock wire C): met; no refit from run14 or run15 | run13, 72de629 |
+| Layer RC refit | two fits in a row within 2% per value | run13 against run12: resistances within 0.42%, capacitances within 1.74% (clock wire C): met. A fit on run15 (not committed) is within 1.70% of run13's per layer and via, 2.47% on the clock wire resistance | run13, 72de629; run15, beeadc0 |
 | Stage margins | no endpoint that meets timing after the tree misses by over 20 ps after routing | none on the final database (62 on the detailed route before the ECO; median loss 0.2 ps, 95th percentile 34.3 ps): met | run15, beeadc0 |
 | Port registers | within 60 um of their pin | every registered port within 60 um | run15, beeadc0 |
 | Clock trees | insertion at most 400 ps, flop skew at most 80 ps at SS | `clk` flops 272.7 to 352.0 ps on extracted wires: insertion and skew (79.2 ps) met (run13: 62.2 ps) | run15, beeadc0 |
@@ -137,7 +137,7 @@ Open, by class (figures in `signoff/pending`):
 
 Not run or not checked: a whole run of the head of main (the reset tree); a routed round of
 the ECO's clock balance; the detailed route of trials tree-drs, pb-1 and rst-2; a layer RC
-refit from run14 or run15.
+refit committed from run14 or run15.
 
 ## Release
 
