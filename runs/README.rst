@@ -234,7 +234,7 @@ standard cells without the SRAMs (7,022 um2).
      - not recorded
    * - run5
      - f597ccd, flow of 54b1fe9, clean clone, ``make signoff``
-     - final database, GDS, hand-off views, sign-off (SIGNOFF FAIL) and own checks; release 1.0 (not signed off)
+     - final database, GDS, hand-off views, sign-off (SIGNOFF FAIL) and own checks; release 1.0 was first marked on this build, and moved to run15
      - 118,311 (23,662 flops)
      - -196.5 at SS, sign-off's own timing (no ECO); -104.7 at global route
      - -37,440 (648 endpoints)
@@ -568,7 +568,7 @@ standard cells without the SRAMs (7,022 um2).
      - not recorded
    * - run15
      - f597ccd, clean clone of beeadc0, ``make signoff``, 11 threads
-     - whole flow, sign-off and own checks
+     - whole flow, sign-off (SIGNOFF FAIL on slew alone once the stale rows are removed) and own checks; release 1.0 (not signed off)
      - 118,842 (11,543 hold buffers at the tree, 939 ECO cells in two rounds)
      - +0.1 at SS, met (sign-off; two ECO rounds)
      - 0 (sign-off)

@@ -164,6 +164,19 @@ within 2%, stays the flow's, so that the next run differs from run15 by the rese
      - 31.7%, 87.6%
      - 32.1%, 87.6%
 
+Release run
+-----------
+
+``signoff run signoff/batfish_pme.toml --release`` ran on the same build from 02:57 to 03:47
+with 8 jobs, after the sign-off run and with the pending list that removes the setup and hold
+rows (a release run excuses no pending row)::
+
+    SIGNOFF FAIL batfish_pme (not signed off): 28 passed; failed: electrical; not applicable:
+    frozen, antenna, rebuilt, levels, faults
+
+Electrical failed on the same 19 slew pins at SS (6 at TT and FF) in both modes. Release 1.0
+is moved to beeadc0 as run15 built it.
+
 What run15 decides: with two ECO rounds the head's flow meets setup and hold at every corner
 in both modes from a clean checkout, and the block is missed only by 19 slew pins and the
 layer RC correlation. Setup is met by 0.1 ps, and the reset chain into ``u_remap`` stands at

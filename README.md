@@ -141,15 +141,15 @@ refit committed from run14 or run15.
 
 ## Release
 
-Release 1.0 is the design and flow of commit 54b1fe9 as run5 built and judged it. It is
-**not signed off**: run5's verdict is SIGNOFF FAIL, with the open classes listed above.
-`signoff run signoff/batfish_pme.toml --release` ran on run5's build beside its sign-off run
-(4 jobs, with the pending list as it stood before run5, which a release run does not excuse
-anyway) and ended in **SIGNOFF FAIL**: 25 groups passed; ir, slack, clocks and electrical
-failed, on the same items as run5's own sign-off run. The RTL, constraints and sign-off
-configuration at the head of main are still those of the release, and the testbench differs
-only in the firmware's random START (run copy-rate); the flow and scripts have changed since
-(see Status).
+Release 1.0 is the design and flow of commit beeadc0 as run15 built and judged it, from a
+clean checkout with `make signoff`. It is **not signed off**: run15's verdict is SIGNOFF
+FAIL, with the open classes listed above. `signoff run signoff/batfish_pme.toml --release`
+ran on run15's build after its sign-off run (8 jobs, with the pending list of this commit,
+which a release run does not excuse anyway) and ended in **SIGNOFF FAIL**: 28 groups passed,
+and electrical failed on the 19 slew pins alone. The release was first marked on run5's
+build of 54b1fe9 (`runs/run5.rst`), whose release run had failed on ir, slack, clocks and
+electrical; run15 replaces it. The head of main differs from the release by the reset tree
+(7c3c675) and by documents.
 
 ## Tools
 
