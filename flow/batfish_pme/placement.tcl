@@ -292,18 +292,18 @@ proc block_in_keepout {x y boxes} {
 }
 
 # Split pins ({term x y}) in halves across their wider side until every group
-# has at most stall_tree_pins pins within span (half perimeter)
-proc block_split_pins {points span} {
+# has at most pins pins within span (half perimeter)
+proc block_split_pins {points span pins} {
     set xs [lmap point $points { lindex $point 1 }]
     set ys [lmap point $points { lindex $point 2 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $points] <= $::stall_tree_pins && $width + $height <= $span} { return [list $points] }
+    if {[llength $points] <= $pins && $width + $height <= $span} { return [list $points] }
 
     set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
     set half [expr {[llength $sorted] / 2}]
-    concat [block_split_pins [lrange $sorted 0 [expr {$half - 1}]] $span] \
-        [block_split_pins [lrange $sorted $half end] $span]
+    concat [block_split_pins [lrange $sorted 0 [expr {$half - 1}]] $span $pins] \
+        [block_split_pins [lrange $sorted $half end] $span $pins]
 }
 
 # A planned buffer tree on one net. Its loads are split into groups, each
@@ -313,7 +313,7 @@ proc block_split_pins {points span} {
 # nearest pin instead. Grouped by count alone above the first level, a
 # buffer of the s3 stall tree sat 40 um south of half its loads and the
 # path ran back north to them (run10 at global route).
-proc block_buffer_tree {net prefix} {
+proc block_buffer_tree {net prefix pins span} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::stall_tree_buffer]
     set boxes [block_keepouts]
@@ -322,11 +322,11 @@ proc block_buffer_tree {net prefix} {
         if {[$term isInputSignal]} { lappend loads $term }
     }
 
-    set span [expr {$::stall_tree_span * [$block getDbUnitsPerMicron]}]
+    set span [expr {$span * [$block getDbUnitsPerMicron]}]
     set counts {}
     while {1} {
         set points [lmap term $loads { list $term {*}[block_term_center $term] }]
-        set groups [block_split_pins $points $span]
+        set groups [block_split_pins $points $span $pins]
         if {[llength $groups] == 1} break
 
         set level [expr {[llength $counts] + 1}]
@@ -431,7 +431,7 @@ proc block_stall_trees {} {
     foreach name $roots {
         set net [$block findNet $name]
         set fanout [llength [$net getITerms]]
-        set counts [block_buffer_tree $net stall_tree_$index]
+        set counts [block_buffer_tree $net stall_tree_$index $::stall_tree_pins $::stall_tree_span]
         incr buffers [tcl::mathop::+ 0 {*}$counts]
         puts [format "FLOW place: stall tree %d on %s, %d pins, %s buffers by level" \
             $index $name [expr {$fanout - 1}] [expr {[llength $counts] ? [join $counts /] : "no"}]]
@@ -489,7 +489,7 @@ proc block_select_trees {} {
         set net [block_output_net $inst]
         block_pull_through_buffers $net
         set fanout [llength [$net getITerms]]
-        set counts [block_buffer_tree $net select_tree_$index]
+        set counts [block_buffer_tree $net select_tree_$index $::stall_tree_pins $::stall_tree_span]
         incr buffers [tcl::mathop::+ 0 {*}$counts]
         puts [format "FLOW place: select tree %d from %s on %s, %d pins, %s buffers by level" \
             $index [$inst getName] [$net getName] [expr {$fanout - 1}] \
@@ -497,6 +497,18 @@ proc block_select_trees {} {
         incr index
     }
     puts "FLOW place: [llength $sources] skid select nets, $buffers tree buffers"
+}
+
+# The buffer that buffer_ports put behind an input port, its only load
+proc block_port_buffer {port} {
+    set loads {}
+    foreach term [[$port getNet] getITerms] {
+        if {[$term isInputSignal]} { lappend loads [$term getInst] }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+        flow_fail "port [$port getName] has no buffer of its own"
+    }
+    lindex $loads 0
 }
 
 # Whether an instance reaches an output port through at most depth
@@ -534,17 +546,7 @@ proc block_reset_trees {} {
     foreach name $::reset_tree_ports {
         set port [$block findBTerm $name]
         if {$port eq "NULL"} { flow_fail "no port $name for a reset tree" }
-
-        # start behind the port's own buffer
-        set net [$port getNet]
-        set loads {}
-        foreach term [$net getITerms] {
-            if {[$term isInputSignal]} { lappend loads [$term getInst] }
-        }
-        if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
-            flow_fail "port $name has no buffer of its own"
-        }
-        set port_buffer [lindex $loads 0]
+        set port_buffer [block_port_buffer $port]
         set net [block_output_net $port_buffer]
         block_pull_through_buffers $net
 
@@ -569,7 +571,7 @@ proc block_reset_trees {} {
         }
 
         set fanout [llength [$net getITerms]]
-        set counts [block_buffer_tree $net reset_tree_$index]
+        set counts [block_buffer_tree $net reset_tree_$index $::stall_tree_pins $::stall_tree_span]
         incr buffers [tcl::mathop::+ 0 {*}$counts]
         puts [format "FLOW place: reset tree %d from %s on %s, %d pins, %s buffers by level; %d pins toward output ports on %s" \
             $index $name [$net getName] [expr {$fanout - 1}] \
@@ -577,4 +579,25 @@ proc block_reset_trees {} {
         incr index
     }
     puts "FLOW place: [llength $::reset_tree_ports] reset nets, $buffers tree buffers"
+}
+
+# The scan enable reaches every scan flop's SE pin and the clock gates' test
+# enables, about 23,800 pins. The placement repair buffered it as one net, and
+# its leaf buffers took up to 34 pins over 50 by 56 um, so in the near port's
+# read-data strip (95% of the area in cells) the routed leaves kept 17 of
+# run15's 19 slew misses through two ECO rounds. The net gets a planned tree
+# behind its port buffer, with leaves of at most scan_tree_pins pins within
+# scan_tree_span. The enable is held by case analysis in func mode and has
+# 10 ns in shift, so the tree is built for slew and not for delay.
+proc block_scan_enable_tree {} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $::scan_enable_port]
+    if {$port eq "NULL"} { flow_fail "no port $::scan_enable_port for the scan enable tree" }
+    set net [block_output_net [block_port_buffer $port]]
+    block_pull_through_buffers $net
+
+    set fanout [llength [$net getITerms]]
+    set counts [block_buffer_tree $net scan_tree $::scan_tree_pins $::scan_tree_span]
+    puts [format "FLOW place: scan enable tree on %s, %d pins, %s buffers by level" \
+        [$net getName] [expr {$fanout - 1}] [expr {[llength $counts] ? [join $counts /] : "no"}]]
 }

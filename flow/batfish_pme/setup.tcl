@@ -51,6 +51,8 @@ set stall_tree_buffer BUFx4_ASAP7_75t_L
 set select_tree_sources {u_near_port.skid_read_q* u_far_port.skid_read_q*}
 set reset_tree_ports rst_n
 set reset_direct_depth 4
+set scan_tree_pins 24
+set scan_tree_span 30.0
 
 # repair
 set setup_margin 20

@@ -19,6 +19,7 @@ block_split_clock_gates
 block_stall_trees
 block_select_trees
 block_reset_trees
+block_scan_enable_tree
 
 # chains follow the placement, so they are stitched once cells have a place
 flow_stitch_scan $scan_chains
