@@ -387,6 +387,15 @@ registers' worst slack from +2.8 ps (run15) to +401.2 ps and the clock's TNS fro
 -58.9 ps, with the host outputs at +151.9 ps and better (trial rst-2). With those gates on the
 tree as well, the host outputs had fallen to +68.3 ps (trial rst-1).
 
+The scan enable ``scan_en`` reaches about 23,700 pins (every SE pin and the clock gates' test
+enables). The placement repair buffered it as one net, with leaf buffers of up to 34 pins
+over 50 by 56 um, and in the near port's read-data strip, where cells cover 95% of the area,
+those routed leaves kept 17 of run15's 19 slew misses through two ECO rounds. Behind its port
+buffer it now gets a planned tree as well, with leaves of at most 24 pins within 30 um, since
+the enable is held still in func mode and has 10 ns in shift, so only slew matters. On run15's
+floorplan the tree has 1,035, 71, 15 and 3 buffers by level, and the placement repair's setup
+slack stays at +21.9 ps with 634 cells more (trial se).
+
 Repair then spreads the tie cells, fixes slew, capacitance and fanout with 20% margin on the
 limits, and repairs setup with the 20 ps margin below, using LVT and SLVT sizes. Detailed
 placement legalizes, and a global route (ten rounds at most) gives the overflow of each layer
@@ -720,14 +729,12 @@ Not done yet
   scan enable pin) and routed the whole block again (40 to 50 minutes each), so each round's
   route makes new detours. Run15's second round changed 118 nets and still took 58 minutes.
   In trial eco-2 the same kind of second round had routed incrementally in 14 minutes.
-- Slew on scan enable nets. Run15's 19 slew pins at sign-off are, all but three, scan enable
-  pins of the near port's skid registers in the read-data strip.
 - A routed round of the ECO's clock gate balance (``eco_clock_balance``), which is written
   and tried on run12's final wires before a route (trial clk-eco), and off. The slew drivers
   and split are on and took the slew pins from 442 before the ECO to 17 at sign-off after
   one round (run14) and to 19 after two (run15).
-- A whole run with the reset tree, which has been tried up to global route only (trial
-  rst-2).
+- A whole run with the reset tree and the scan enable tree, which have been tried up to
+  global route and placement repair only (trials rst-2 and se).
 - Ready inputs with one enable net of about 120 loads: the DRS ready input in run12 and the
   far port's write ready in run13 each reach their holding registers' enables through one
   buffer, and set the worst setup path at sign-off. A planned tree on the DRS ready input's
