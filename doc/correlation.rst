@@ -6,9 +6,9 @@ Every repair before routing times the block on the placement estimate
 one resistance and one capacitance per um, set by ``set_wire_rc``. The routed block is timed
 on extracted parasitics. Whatever the estimate misses comes out of the margin that the repair
 left, so we fit the estimate's RC to the extraction of a routed database and then measure
-how well it predicts each long net's wire delay. The figures below are from run route-1
-(databases of commit 9a26369), measured with the scripts of commit dddda05, except those in
-Results on route-2.
+how well it predicts each long net's wire delay. The fit and the method are shown on run
+route-1 (databases of commit 9a26369, scripts of commit dddda05). Each later run has its own
+results section, and run15's are the latest.
 
 The fit
 -------
@@ -60,7 +60,8 @@ nets, and the fitted capacitance within 30.4%.
      - V6
      - 8.63
 
-Route-2's refit (commit 5fe5a8f), which the flow reads now, is in Results on route-2.
+The flow now reads run13's fit (commit 72de629, Results on run13). Route-2's refit (commit
+5fe5a8f) is in Results on route-2.
 
 The per-layer values serve the global-route estimate. The placement estimate reads only the
 two ``set_wire_rc`` values. The signal value is the fitted model summed over the signal nets
@@ -257,7 +258,8 @@ The layer RC was fitted again on run5's final database (``scripts/fit_layer_rc.t
 label run5) and compared value by value with route-2's fit. Every resistance moved by at most
 0.15%, and the capacitances by up to 4.8% (M6 -4.79%, M4 -4.21%, M3 -1.99%, M5 -1.75%, M7
 +1.07%). The largest change is 4.79%, so two fits in a row still do not agree within 2%. The
-new fit was not written into the flow, because release 1.0's flow must be run5's own.
+new fit was not written into the flow, because release 1.0 was then run5's build and its
+flow had to stay run5's own.
 
 Stage margins on run5, by stage, against the tree's repair (setup at SS):
 
@@ -387,8 +389,11 @@ The trunk nets go the other way (``clknet_6_48__leaf_clk_regs``, 161 um mostly o
 against 26.0 ps), because the clock wire's fit is an average over trunks that run on M4 and
 M5 as well as M6 and M7. Both errors widen the extracted flop spread against the tree's
 estimate (run10: 162.4 against 91.9 ps). The flow gives clock nets M4 to M7, and the trunk
-nets kept to them, but the leaf nets were routed on the signal layers. Why the router does
-so, and whether it can be told otherwise, is not found yet.
+nets kept to them, but the leaf nets were routed on the signal layers. The cause was found
+later (Batfish-PME flow, Clock trees): the global router applies the clock layer range only
+to clock nets that reach no register. The resistance-aware global route of run11 and later
+moves much of the clock wiring to M4 to M7, but the leaf nets still extract at about 72
+ohm/um in run13 (Results on run13).
 
 The refit on run10's final database moved every resistance by at most 0.12% per layer, the
 capacitances by up to 2.42% (M6 -2.42%, M7 +2.38%) and the clock wire's resistance by 2.48%,
@@ -486,8 +491,8 @@ The refit on run13's final database (``make layer-rc RC_RUN=run13``, commit 72de
 every resistance by at most 0.42% and every capacitance by at most 1.74% (the clock wire's)
 against run12's fit, which run13 read: two fits in a row agree within 2% for the first time.
 Run12's fit had moved the clock wire's capacitance by 6.01% against run10's, when the
-resistance-aware route first put the leaf and trunk clock nets on the upper layers; with the
-same route in both runs the fit settled.
+resistance-aware route first moved trunk clock nets to the upper layers (the leaf nets stay
+on M2 and M3, as above); with the same route in both runs the fit settled.
 
 Stage margins on run13 against the tree's repair (setup at SS), from ``make stage-margins``:
 
@@ -811,9 +816,11 @@ commit dddda05. The two sets have not been reconciled.
 Not done
 --------
 
-- The correlation check fails on route-1 with every set of wire RC we tried, and on route-2
-  and run5 with the trunk-net fit. It stays in as a listed miss.
-- The failing cases pass trivially while the checks fail on the real database, so they show
-  that each check can fail, not yet that it tells a good database from a bad one.
-- The global-route estimate was not correlated. Route-1 and route-2 have no ``13_groute`` or
-  ``14_droute`` endpoint file; run5 has both (Results on run5).
+- The correlation check fails on every run so far, run15 included (32.1% and 87.6%), with
+  every set of wire RC we tried. It stays in as a listed miss.
+- The correlation check's failing case passes trivially while the check fails on the real
+  database, so it shows that the check can fail, not yet that it tells a good database from
+  a bad one. The stage margin check passes on run13's and run15's final databases and fails
+  on its failing case.
+- The global-route estimate was correlated once, on run5's final database (trial rc-3,
+  What the flow can do), and not on a later run.

@@ -4,9 +4,9 @@ Batfish-PME design review
 The plan was reviewed before design work against the requirements alone, by working concrete
 cases through it: area and pin counts against the floorplan, timing budgets across boundaries
 and corners, clock and power plans, and the design's own hazards. A second reading of the plan
-added the SR cases. Each row gives the failing case, its severity, the fix now in the plan and
-the interface specification, and the test or run that covers it. A row whose cover does not
-exist yet is marked open.
+added the SR cases. The table keeps, for each fault, its severity, the fix now in the plan
+and the interface specification, and the test or run that covers it. A row whose cover does
+not exist yet is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +88,8 @@ exist yet is marked open.
        far read-data pins behind the far queue among the overflowing nets. Commit 54b1fe9
        moves them to face the corridor, and run5 then had 97 overflows in the estimate, none
        after global routing and a clean detailed route, with the sign-off's routing group
-       passing
+       passing. Run15 had 72 in the estimate, none after global routing and a clean
+       detailed route
    * - DR-10
      - serious
      - A table entry is held for the round trip plus the copier's own stages, so a table of
@@ -120,7 +121,9 @@ exist yet is marked open.
        port registers) and missed output setup by 43.1 ps, both worst at
        ``u_pipeline.s3_data_q[39]``, a gated flop that drives ``scan_out[1]``. Route-2's
        sign-off run ended before that group. Run5's sign-off met output setup but read
-       89.8 ps of port skew at SS (195 of 7,127 port registers over 58.8 ps) (open)
+       89.8 ps of port skew at SS (195 of 7,127 port registers over 58.8 ps). With the
+       gates cloned per flop group, the sign-off's clocks group passed in run13 (33.7 ps)
+       and run15 (42.3 ps), and run15 met output setup at every corner
    * - DR-13
      - minor
      - About 1,900 SRAM inputs need hold cells at FF that the area estimate left out.
@@ -128,8 +131,11 @@ exist yet is marked open.
        constraints.
      - run cts-3: 12,758 hold buffers for 6,262 endpoints, about 950 of them SRAM inputs
        and 2,600 port input registers. Route-2 put in 11,781 (1,368 at SRAM inputs), run4
-       15,934 (1,729) and run5 12,259 (1,215), and the cells after repair stood at 117,931,
-       122,178 and 118,311 against the planned 100,000 (open)
+       15,934 (1,729) and run5 12,259 (1,215). Run15 put in 11,543 at the tree (895 at SRAM
+       inputs) and met hold at FF by 2.7 ps. Its final database holds 118,842 cells, and
+       with the SRAMs they fill 58.7% of the L-shaped core, within the die limit. The
+       planned size of about 100,000 counts the netlist after scan (91,345 in run15), so it
+       carries no hold cells
    * - DR-14
      - minor
      - A rectangle with the notch blocked reads the wrong utilization.
@@ -143,7 +149,8 @@ exist yet is marked open.
      - The tracker has one entry for each copier table entry, sized from the same sum as the
        table of DR-10.
      - sign-off rtl and equiv checks on the synthesized netlist of commit f597ccd: 23,811 of
-       23,811 registers and 3,070 SRAM inputs proved, none without a partner; bench,
+       23,811 registers (as the sign-off's RTL comparison counts them) and 3,070 SRAM
+       inputs proved, none without a partner; bench,
        coverage and mutants unchanged. Run copy-rate gave the same rates with the sized
        tracker, and route-2's sign-off passed its equivalence group
    * - SR-1

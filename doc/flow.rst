@@ -235,8 +235,9 @@ tier's queue and read data goes into the core, so the far read data now faces th
 above the far queue. Until commit 54b1fe9 the pins were in name order, which put the 512 far
 read-data pins behind the far queue, so each of those wires crossed the queue on M6, the only
 horizontal layer over its SRAMs. In run4's congestion estimate 530 of the 1,025 overflows
-were horizontal over the far queue, with ``far_rdata`` among their nets (trial grid-2). The
-new order is first judged by the next routed run.
+were horizontal over the far queue, with ``far_rdata`` among their nets (trial grid-2). Run5,
+the first routed run with the new order, had 97 overflows in the estimate and none after
+global route (run15: 72 and none).
 
 Macros
 ~~~~~~
@@ -322,7 +323,8 @@ measured. The maps are in ``doc/ir_route1_grid.png`` and ``doc/ir_dense_grid.png
 left, VSS right, blue at no drop, red at 21 mV, white above), drawn by
 ``scripts/ir_picture.py``. On run4's placement the flow's grid (``sram_m7``) reads 15.50 mV
 on VDD and 13.52 mV on VSS (``doc/ir_sram_m7_grid.png``, trial grid-2). These are the
-flow's estimates, and the sign-off figure needs a routed run.
+flow's estimates. The sign-off's analysis of the routed runs reads 2.25% and 1.95% (run5, and
+run10 to run15).
 
 Scan chains
 -----------
@@ -390,7 +392,7 @@ tree as well, the host outputs had fallen to +68.3 ps (trial rst-1).
 The scan enable ``scan_en`` reaches about 23,700 pins (every SE pin and the clock gates' test
 enables). The placement repair buffered it as one net, with leaf buffers of up to 34 pins
 over 50 by 56 um, and in the near port's read-data strip, where cells cover 95% of the area,
-those routed leaves kept 17 of run15's 19 slew misses through two ECO rounds. Behind its port
+those routed leaves kept 16 of run15's 19 slew misses through two ECO rounds. Behind its port
 buffer it now gets a planned tree as well, with leaves of at most 24 pins within 30 um, since
 the enable is held still in func mode and has 10 ns in shift, so only slew matters. On run15's
 floorplan the tree has 1,035, 71, 15 and 3 buffers by level, and the placement repair's setup
@@ -461,7 +463,8 @@ guides on M4 to M7 went from 23,000 to 65,000 um and those on M2 from 61,000 to 
 the flop spread on the global route's estimate at SS went from 120.7 to 67.1 ps and the
 latest flop from 419.3 to 354.7 ps, setup at SS from -77.0 to -21.7 ps and hold at FF from
 -68.2 to -12.5 ps, with no overflow either way (trials gr-base and gr-res, two threads). The
-route took 733 s against 506 s.
+route took 733 s against 506 s. The leaf nets themselves still run mostly on M2 and M3, and
+extract at about 72 ohm/um in run13 (Batfish-PME wire RC correlation, Results on run13).
 
 Port registers get no branch of their own. The sign-off counts port budgets from the mean
 clock arrival at the registers, and the SDCs take that arrival from the built tree
@@ -539,13 +542,14 @@ A round that gains may be followed by another (``eco_max_rounds``). ``make signo
 allows three, and starts another only while the rounds so far took less than
 ``eco_stage_minutes`` (100): in trial eco-2 a second round on run12's database routed
 incrementally in 14 minutes and took hold at FF from -6.4 to -1.9 ps and slew misses from
-164 to 107, a first round that has to route the whole block again takes about 52 minutes,
-and in run13 the second round, which also routed the whole block again (45 minutes), still
+164 to 107, a first round that has to route the whole block again took 52 minutes in run12
+and 67 in run15, and in run13 the second round, which also routed the whole block again (45 minutes), still
 took setup from -15.1 to -8.7 ps and TNS from -671 to -102 ps on the flow's extraction. The detailed route of a round runs in sessions of its own with the C library's
 default memory arenas: with two arenas its threads waited on each other, and run5's pin
-access had not finished after 51 minutes, where run6's took 10.6 minutes. A round's route
-stops after 20 passes (the detailed route stage needs 13), so that a stalled route drops its
-round instead of running for hours.
+access had not finished after 51 minutes, where run6's took 10.6 minutes. An incremental
+route stops after 20 passes, so that a stalled route drops its round instead of running for
+hours. A route of the whole block after DRT-1231 gets the detailed route stage's 64 passes,
+and every round since run13 has been such a route.
 
 The incremental route works only where the existing wires leave room. In run6 the repair
 put 247 buffers into the near port's register band, whose cells cover 95% of the area
@@ -569,8 +573,9 @@ full host port band, and setup fell from -34.1 to -565.7 ps on two-pin nets whos
 spanned 50 by 55 um. Run8's ECO added 1,729 cells, against the 4,203 of run9's repair at
 global route.
 
-Three tool behaviours shape it. Extraction can reorder the wires that it measures and leave
-shorts in a clean route, so every extraction runs on a copy in a session of its own. With a
+Three tool behaviours shape it. Extraction can reorder the wires that it measures, so every
+extraction runs on a copy in a session of its own, and no short from it has been seen in a
+run of this flow. With a
 routed design, ``repair_timing`` calls the global router for every change, so the repair runs
 with the routed flag off and prices the nets that it changes on the placement estimate; the
 next extraction judges them. The detailed router can stop with DRT-1231 (a pin without access
@@ -629,14 +634,15 @@ round reads its SPEF again, over a fresh placement estimate, once the edits are 
 04581e0), and the repair then runs; the new nets keep their placement estimate. Both steps are
 on from run14, the first whole run to use them; the clock balance stays off, since run13's
 flops met the spread target without it.
-Extraction's shorts have not been seen in a run of this flow. Each step runs in a session of its own, because the router
+
+Each step runs in a session of its own, because the router
 alone takes about 23 GB on this block (22.1 to 23.5 GB in route-1, route-2 and run4).
 
 Margins per stage
 -----------------
 
 Each stage repairs to a margin that the next one is expected to use up. The figures in the
-last column come from run run15, whose two ECO rounds were kept; ``make stage-margins`` gives
+last column come from run15, whose two ECO rounds were kept; ``make stage-margins`` gives
 the endpoint counts on its databases.
 
 .. list-table::

@@ -2,8 +2,8 @@ Batfish-PME integration notes
 =============================
 
 Batfish-PME is delivered as one hardened block with its GDS, LEF, Liberty, netlist, SPEF and
-SDC. This note lists what the chip around it must provide. The ports and registers are in the
-interface specification (Batfish-PME interface).
+SDC. The chip around it must provide the clocks, resets, port behaviour and supplies below,
+and the ports and registers are in the interface specification (Batfish-PME interface).
 
 Clocks
 ------
@@ -115,8 +115,8 @@ Host port
 The transaction layer must merge partial writes into full lines before the block: the write
 queues have no byte mask, and a MemWrPtl that reaches the block is completed but dropped and
 flagged as ``PARTIAL_WRITE``. The NDR opcode is always Cmp and the DRS opcode always MemData;
-the transaction layer adds them. The block accepts one request per cycle in total over Req and
-RwD.
+the transaction layer adds them. A Req and a RwD can both be accepted in one cycle, and the
+block looks up one request per cycle (Batfish-PME interface, Host port).
 
 Tier ports
 ----------
@@ -153,29 +153,28 @@ specification's 3 mW per SRAM; the chip's own grid drop adds to it, so the chip'
 what remains of its total budget.
 
 The grid that the flow builds (``sram_m7``) reads 15.8 mV (2.25%) on ``VDD`` and 13.7 mV
-(1.95%) on ``VSS`` in the sign-off's static analysis of run10's final database (run5 the
-same), fed over the 22 M9 pins of each net. The flow's own estimate on a placed database had given 15.50 mV and
-13.52 mV (trial grid-2).
+(1.95%) on ``VSS`` in the sign-off's static analysis of run15's final database (run5 and
+run10 to run13 the same), fed over the 22 M9 pins of each net. The flow's own estimate on a
+placed database had given 15.50 mV and 13.52 mV (trial grid-2).
 
-In the workload run's mixed phase the sign-off's power analysis of run10 gives 204.7 mW at
-TT: 165.4 mW in the 22 SRAMs and 39.3 mW in standard cells, 13.9 mW of the total in the
-sign-off's clock group. The SRAM figure rests on their typical-only models and the specification's 3 mW for
-each SRAM, so it is an estimate. Run5 gave 204.5 mW, run12 204.6 mW, run13 204.5 mW and run15 204.4 mW. Leakage at SS is several times that at
-TT.
+In the workload run's mixed phase the sign-off's power analysis of run15 gives 204.4 mW at
+TT: 165.4 mW in the 22 SRAMs and 39.1 mW in standard cells, 13.6 mW of the total in the
+sign-off's clock group. The SRAM figure rests on their typical-only models and the
+specification's 3 mW for each SRAM, so it is an estimate. Run5, run10, run12 and run13 gave
+204.5 to 204.7 mW. Leakage at SS is several times that at TT.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final database into ``build/batfish_pme/handoff``.
-None of them is committed; each rebuilds from the final database. Run13 built every view
-below from its final database (as run5 and run10 did), and each read-back check passed (the LEF reads back with its
-3,543 pins and the notch clear; each Liberty has 1,750 setup and hold arcs and 1,779 clock
-arcs; the 13 pins without arcs are ``scan_en`` and ``test_mode``, which func mode holds
-constant, the two supplies, the constant response bits ``ctl_bresp[0]`` and
-``ctl_rresp[0]``, the unread ``ctl_wdata[30:26]`` and the constant ``far_arid[5]`` and
-``near_arid[5]``). Each corner's
-timing view is written in a session of its own, so the fast view never carries the slow
-corner's delays.
+None of them is committed; each rebuilds from the final database. ``make signoff`` builds
+them, and in run15 every read-back check passed. The LEF reads back with its 3,543 pins and
+the notch clear, and each Liberty has 1,750 setup and 1,750 hold arcs and 1,779 clock arcs.
+The 13 pins without arcs are ``scan_en`` and ``test_mode``, which func mode holds constant,
+the two supplies, the constant response bits ``ctl_bresp[0]`` and ``ctl_rresp[0]``, the
+unread ``ctl_wdata[30:26]`` and the constant ``far_arid[5]`` and ``near_arid[5]``. Each
+corner's timing view is written in a session of its own, so the fast view never carries the
+slow corner's delays.
 
 .. list-table::
    :header-rows: 1
@@ -205,4 +204,5 @@ corner's delays.
 
 The models carry no derate, port delay or load of the block's SDC, so the chip applies its
 own. The flow library's cell lists (don't-use, clock, hold, tie, tap and filler cells) are
-generated from the installed kit by ``flow/kit/asap7.tcl``, as the flow document describes.
+generated from the installed kit by ``flow/kit/asap7.tcl`` (Batfish-PME flow, Technology
+set-up and cell lists).

@@ -10,8 +10,8 @@ tier until the line has been copied, and a copier streams the remaining lines fr
 destination. The block is one flat level on ASAP7, built for 850 MHz at SS (0.63 V, 100 C).
 
 The ports, registers and every outcome that a testbench checks are in the interface
-specification (Batfish-PME interface). This document describes how the block does it, and
-derives the main sizes and margins.
+specification (Batfish-PME interface). Here we describe how the block does it, and derive the
+main sizes and margins.
 
 The RTL is frozen at commit 0857089. A later RTL change needs a reason from a report, a
 review finding or a failing test, and its commit names it. One change has been made since:
@@ -228,10 +228,11 @@ run at 10 ns and ``scan_en`` and ``test_mode`` are held by case analysis.
 Each clock port gets one balanced tree. The SRAMs hang on the ``clk`` tree behind a buffer
 each, the subtrees behind clock gates are delayed to the mean latency of the ungated flops,
 and the ``reg_clk`` tree is delayed at its root to the same mean, so that the two clocks
-meet on the shared edge with no skew between them beyond the tree's own. On route-1's
-extracted wires the two means were 9.7 ps apart. The ``clk`` tree itself is not yet balanced
-well enough: route-2 read 460.7 ps of insertion and 178.9 ps of flop skew at SS, against the
-flow's limits of 400 ps and 80 ps (Batfish-PME flow, Own checks).
+meet on the shared edge with no skew between them beyond the tree's own. On run15's
+extracted wires the two means are equal at SS, and the ``clk`` flops see the clock from
+272.7 to 352.0 ps, within the project's limits of 400 ps of insertion and 80 ps of flop skew
+(Batfish-PME flow, Own checks). Route-2 had read 460.7 ps and 178.9 ps before the gates were
+cloned per flop group.
 
 Floorplan
 ---------
@@ -264,7 +265,7 @@ box. The data flow sets the rest.
      -
      - clocks, resets, ``test_mode``, ``scan_*``, next to the inner corner
 
-Each tier port has about 1,120 pins (1,116 on the far port). The far port gets only the east
+Each tier port has 1,116 pins. The far port gets only the east
 edge below the notch, so its pins use both horizontal layers (M4 and M6). About 1,150 long
 wires cross the leg below the notch, so the plan keeps a macro-free corridor at least 40 um
 tall running east and west there, with the far queue's register slice at the corner. The
@@ -322,10 +323,10 @@ Budgets
    * - Static IR drop
      - 3% per rail, with 3 mW per SRAM
 
-These are the plan's targets. On run5, the routed run of release 1.0, the static IR drop is
-met (2.25% on ``VDD`` and 1.95% on ``VSS`` in the sign-off's analysis), and timing is not:
--196.5 ps of setup at SS and -85.5 ps of hold, on extracted parasitics with no repair after
-routing. Run5 counted 118,311 cells in the final database, 4.3% of them SLVT, on a die of
-58,525 um2. Run copy-rate held 1000 lines per 1000 cycles at ``COPY_OUTSTANDING`` 16 and 48,
-and the sign-off's bench measured a write latency of 9 cycles. The run records
-hold every figure with its run (Batfish-PME runs).
+These are the plan's targets. On run15, the routed run of release 1.0, setup is met by
+0.1 ps at SS and hold by 2.7 ps at FF in the sign-off's timing on extracted parasitics, and
+the static IR drop reads 2.25% on ``VDD`` and 1.95% on ``VSS``. Run15 counted 118,842 cells
+in the final database, 4.2% of them SLVT, on a die of 58,525 um2, and its sign-off bench
+measured a write latency of 9 cycles. Run copy-rate held 1000 lines per 1000 cycles at
+``COPY_OUTSTANDING`` 16 and 48. The run records hold every figure with its run
+(Batfish-PME runs).

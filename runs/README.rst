@@ -1,7 +1,7 @@
 Batfish-PME runs
 ================
 
-Every run of the flow that decided something. Timing is at SS (0.63 V, 100 C) with 35 ps of
+The table holds every run of the flow that decided something. Timing is at SS (0.63 V, 100 C) with 35 ps of
 setup uncertainty and 5% OCV. Each figure names where it was taken: the flow's own report at a
 stage (ideal clocks and placement parasitics up to trial-3, propagated clocks from cts-2 on), or
 the sign-off's timing on extracted parasitics for runs that reached it. Overflow is the global
@@ -103,7 +103,7 @@ standard cells without the SRAMs (7,022 um2).
      - not run
      - 16,003
    * - route-1
-     - 0857089, flow at 1c436b1
+     - 0857089, flows at 64d6cc0 (tree), dd6cadf (routing) and 9a26369 (final)
      - GDS, whole sign-off run
      - 120,422 (23,896 flops)
      - -400.4 (sign-off, SS, extracted)
@@ -143,7 +143,7 @@ standard cells without the SRAMs (7,022 um2).
      - not run
      - 18,058
    * - copy-rate
-     - RTL of 589aa43 and of f597ccd, Verilator 5.046
+     - RTL of 589aa43 and of f597ccd, Verilator 5.046 and 5.032 (3e7613e)
      - bench workload at ``COPY_OUTSTANDING`` 16 and 48
      - not applicable
      - 1000 lines per 1000 cycles at both depths

@@ -122,6 +122,17 @@ port registers, clock trees and stage margins passed; layer RC correlation faile
   95th percentile 34.3 ps, worst 176.8 ps on the final database.
 - Layer RC correlation: median 32.1%, 95th percentile 87.6% on 16,688 nets (signal 31.1% and
   87.6% on 15,903, clock 57.8% and 89.1% on 785).
+- Port registers' clock arrival (from the clock trees check): ``clk`` 4,791 registers, mean
+  310.9 ps at SS and 191.0 ps at FF (176.0 to 211.0 ps); ``reg_clk`` 34 registers, mean
+  310.8 ps at SS and 188.7 ps at FF (187.0 to 190.8 ps). ``clk`` flops at FF 170.0 to 212.5
+  ps (figures only; the limits apply at SS).
+- Hand-off views (the views step of ``make signoff``): the LEF reads back with 3,543 pins and
+  the notch clear, and the Liberty of each corner has 1,750 setup, 1,750 hold and 1,779 clock
+  arcs, with 13 ports without arcs.
+
+Cell counts from the stage logs: 91,345 after scan (SLVT 5.2%), 52.1% utilization on the L
+at the floorplan, 103,913 after the placement repair and 118,842 in the final database (SLVT
+4.2%).
 
 A layer RC fit on run15's final database (``scripts/fit_layer_rc.tcl`` to a scratch file, not
 committed) lies within 1.70% of run13's fit on every layer and via value (M7 capacitance the
