@@ -596,8 +596,28 @@ standard cells without the SRAMs (7,022 um2).
      - 87 in the estimate; 0 after global route
      - not run
      - 17,776
+   * - se
+     - f597ccd, run15's floorplan, the scan enable tree of 20eaece, 11 threads to the placement repair and 4 after
+     - global route
+     - 118,468 (11,466 hold buffers)
+     - -19.5 at global route (run15 -16.2)
+     - -288.4 at global route
+     - -16.2 at FF at global route
+     - 68 in the estimate; 0 after global route
+     - not run
+     - 17,794
+   * - run16
+     - f597ccd, clean clone of 20eaece, ``make signoff``, 11 threads
+     - whole flow, sign-off (SIGNOFF FAIL: routing, drc, slack, electrical) and own checks; the ECO round was dropped at its routing budget
+     - 118,468 (11,466 hold buffers at the tree, no ECO cells kept)
+     - -45.6 at SS (sign-off, detailed route's wires)
+     - -1,106.5 at the detailed route (flow's extraction)
+     - -17.0 at FF (sign-off)
+     - 68 in the estimate; 0 after global route
+     - 0 by the router's count; 1 M4 spacing violation against VDD in the sign-off
+     - 17,794
 
 Each run that decided something has a record beside this table: ``trial-1.rst``,
 ``trial-3.rst`` (which also covers trial-2), ``place-9ae7c17.rst``, ``cts-1.rst`` (runs cts-1
-to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement), ``tree-trials.rst`` (tree-c1 and stall-1), ``run4.rst``, ``grid-2.rst``, ``run5.rst``, ``tree-9.rst``, ``rc-3.rst``, ``run6.rst``, ``band-1.rst``, ``eco-3.rst``, ``run7.rst`` (which also covers hold-1), ``tree-10.rst``, ``run8.rst`` (which also covers grr-1 and eco-accept), ``run9.rst`` (which also covers sel-1), ``run10.rst`` (which also covers clk-1 to clk-3 and st-1), ``run11.rst`` (which also covers eco-se), ``eco-all.rst`` (which also covers gr-base and gr-res), ``run12.rst`` (which also covers eco-2), ``ref.rst``, ``run13.rst`` (which also covers tree-drs, pb-1 and clk-eco), ``run14.rst`` (which also covers split and est) and ``run15.rst`` (which also covers rst-1 and rst-2). From cts-2 on, timing is with propagated clocks at SS for
+to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement), ``tree-trials.rst`` (tree-c1 and stall-1), ``run4.rst``, ``grid-2.rst``, ``run5.rst``, ``tree-9.rst``, ``rc-3.rst``, ``run6.rst``, ``band-1.rst``, ``eco-3.rst``, ``run7.rst`` (which also covers hold-1), ``tree-10.rst``, ``run8.rst`` (which also covers grr-1 and eco-accept), ``run9.rst`` (which also covers sel-1), ``run10.rst`` (which also covers clk-1 to clk-3 and st-1), ``run11.rst`` (which also covers eco-se), ``eco-all.rst`` (which also covers gr-base and gr-res), ``run12.rst`` (which also covers eco-2), ``ref.rst``, ``run13.rst`` (which also covers tree-drs, pb-1 and clk-eco), ``run14.rst`` (which also covers split and est), ``run15.rst`` (which also covers rst-1 and rst-2) and ``run16.rst`` (which also covers se). From cts-2 on, timing is with propagated clocks at SS for
 setup and FF for hold; route-1's figures are the sign-off's own, on extracted parasitics.
