@@ -396,7 +396,10 @@ those routed leaves kept 16 of run15's 19 slew misses through two ECO rounds. Be
 buffer it now gets a planned tree as well, with leaves of at most 24 pins within 30 um, since
 the enable is held still in func mode and has 10 ns in shift, so only slew matters. On run15's
 floorplan the tree has 1,035, 71, 15 and 3 buffers by level, and the placement repair's setup
-slack stays at +21.9 ps with 634 cells more (trial se).
+slack stays at +21.9 ps with 634 cells more (trial se). In run16 no scan enable pin was over
+the slew limit at any stage, against 32 of 442 slew pins at run15's detailed route and 16 of
+19 at its sign-off. The same run put the remap registers behind the reset tree at +408.8 ps at
+the detailed route, where run15 had them at -36.3 ps.
 
 Repair then spreads the tie cells, fixes slew, capacitance and fanout with 20% margin on the
 limits, and repairs setup with the 20 ps margin below, using LVT and SLVT sizes. Detailed
@@ -739,8 +742,9 @@ Not done yet
   and tried on run12's final wires before a route (trial clk-eco), and off. The slew drivers
   and split are on and took the slew pins from 442 before the ECO to 17 at sign-off after
   one round (run14) and to 19 after two (run15).
-- A whole run with the reset tree and the scan enable tree, which have been tried up to
-  global route and placement repair only (trials rst-2 and se).
+- A whole run of the reset and scan enable trees with an ECO round kept. Run16's only round
+  was dropped, because its route of the whole block after DRT-1231 stalled at two spacing
+  violations from its 44th pass until the 75-minute routing budget stopped it in its 58th.
 - Ready inputs with one enable net of about 120 loads: the DRS ready input in run12 and the
   far port's write ready in run13 each reach their holding registers' enables through one
   buffer, and set the worst setup path at sign-off. A planned tree on the DRS ready input's
