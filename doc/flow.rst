@@ -587,8 +587,14 @@ this way, on flops' scan enable pins, and destroying the named nets' wires only 
 to other flops. So after the first stop every signal and clock net loses its wires but keeps
 its global route guides, and the next attempt routes the whole block on those guides, as the
 detailed route stage does (``eco_destroy_all_wires``, up to ``eco_route_attempts`` of 3 within
-``eco_route_minutes`` of 75). A round that still does not route clean is dropped and the stage
-ends on the round's input, with a ``FLOW-MISS`` line that says so. In run12 the first attempt
+``eco_route_minutes`` of 100). A route that ends with at most ``eco_retry_violations`` (10)
+violations beyond its input's keeps its wires, and the next attempt routes again on them. A
+round that still does not route clean is dropped and the stage ends on the round's input,
+with a ``FLOW-MISS`` line that says so. Up to run16 the budget was 75 minutes and a route with
+violations dropped its round at once. In run16 the whole-block route stalled at two
+violations and the budget stopped it in its 58th pass after 63 minutes, while the same route
+again on the same database (trial eco-retry) ended clean in its 43rd pass after 48 minutes. No
+run has yet gone through the retry on a route's own wires. In run12 the first attempt
 stopped after 6 minutes and the second routed the whole block clean in 40 minutes. On run11's routed database
 (trial eco-all, ten threads) the first attempt stopped after 8 minutes, the second routed the
 whole block with no violation in 52 minutes, and on extracted wires the round took setup at SS

@@ -192,3 +192,21 @@ run15, an overflow estimate of 68, and at global route -19.5 ps (59 endpoints, T
 against run15's -16.2 ps (30, -134.5), with 244 slew pins on the estimate against run15's 268,
 none on a scan enable pin (run15 6). CI's steps on commit 6f10492 (``scripts/run_ci.sh 4`` on a
 clean clone) passed, the floorplan check among them (every SE pin is driven from ``scan_en``).
+
+Trial eco-retry: the same route again
+-------------------------------------
+
+To see whether the stall was the route's own, the round's repair session was run again in a
+copy of run16's build (4 threads; it gave the same 769 cells, 152 resized and 1,792 nets),
+every wire was destroyed as after DRT-1231, and the whole-block route ran once more with 11
+threads beside run16's sign-off jobs::
+
+    violations by pass: 49720 10495 8696 740 229 151 97 53 34 29 8 8 2 2 ... 2 0
+    FLOW 15_eco: 0 routing violations (its input had 0)
+
+It stood at 2 from its 12th pass to its 42nd and ended clean in its 43rd, after 48 minutes.
+Run16's own route of the same database had been stopped in its 58th pass, so a stall at two
+violations is common to both and how long it lasts is not. The flow now gives the round's
+routing 100 minutes instead of 75, and keeps a route that ends with at most 10 violations
+beyond its input's, so that the next attempt routes again on its wires. The trial did not
+reach that retry, and neither extraction nor timing ran on its routed database.

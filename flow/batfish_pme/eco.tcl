@@ -41,8 +41,21 @@ set eco_route_iterations 20
 # the budget is stopped; the round is then dropped as for any route that
 # does not end clean. In run10 two attempts took 21 minutes. A route of the
 # whole block took 37 minutes in the detailed route stage (run11), and
-# run11's first attempt stopped after 6.
-set eco_route_minutes 75
+# run11's first attempt stopped after 6. In run16 the first attempt stopped on
+# DRT-1231 after 12 minutes, and the route of the whole block that followed
+# was stopped in its 58th pass after 63 minutes, still at two violations. The
+# same route again in a copy of the build (trial eco-retry) ended clean in its
+# 43rd pass after 48 minutes. The budget now lets such a route finish its
+# passes and leaves room for one attempt on its wires after it.
+set eco_route_minutes 100
+
+# A route of the whole block can stall on a few violations. In run16 it
+# stood at 3 and then 2 metal spacing violations from its 10th pass to its
+# 58th, where the routing budget stopped it, and the round was dropped
+# (run15's first round had ended clean in its 32nd pass). A route
+# that ends with at most eco_retry_violations violations beyond its input's
+# is kept, and the next attempt routes again on its wires in a fresh session.
+set eco_retry_violations 10
 
 # The router keeps the C library's default of one memory arena per thread.
 # With two arenas its eleven threads waited on each other: pin access of the
@@ -787,6 +800,11 @@ proc eco_route_session {output} {
     }
     if {$violations > $allowed} {
         write_db $::build_dir/15_eco.failed.odb
+        if {$violations - $allowed <= $::eco_retry_violations} {
+            write_db $::build_dir/15_eco.groute.odb
+            puts "FLOW 15_eco: $violations routing violations left, routed again on these wires in the next attempt"
+            exit 3
+        }
         flow_fail "detailed route left $violations violations (15_eco.failed.odb, 15_eco.drc.rpt)"
     }
     write_db $::build_dir/$output.odb

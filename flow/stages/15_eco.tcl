@@ -55,16 +55,18 @@ for {set round 1} {1} {incr round} {
             set forced "round $round: routing attempt $attempt stopped at the budget of $eco_route_minutes minutes (15_eco.route$round.$attempt.log)"
             break
         }
-        if {$status != 2} {
+        # 2: DRT-1231, every wire destroyed; 3: a few violations left on the wires
+        if {$status ni {2 3}} {
             set forced "round $round stopped in detailed route (15_eco.route$round.$attempt.log)"
             break
         }
+        set reason [expr {$status == 2 ? "DRT-1231" : "routing violations"}]
         if {$attempt == $eco_route_attempts} {
-            set forced "round $round: DRT-1231 still after $attempt routing attempts"
+            set forced "round $round: $reason still after $attempt routing attempts"
             break
         }
         if {$route_left < 600} {
-            set forced "round $round: DRT-1231 after attempt $attempt with [expr {$route_left / 60}] minutes of the routing budget left"
+            set forced "round $round: $reason after attempt $attempt with [expr {$route_left / 60}] minutes of the routing budget left"
             break
         }
     }
