@@ -35,6 +35,11 @@ detailed route's, and run16 ended in **SIGNOFF FAIL** with routing, drc, slack a
 failed (setup -45.6 ps, hold -17.0 ps at FF, 406 slew pins at SS, one M4 spacing violation
 against `VDD` at a near queue SRAM pin that the detailed router had counted as clean).
 
+The head of main (93e731f) gives an ECO round's routing 100 minutes instead of 75, and routes
+again on its own wires a route that ends with a few violations, where run16 dropped the round.
+The same whole-block route, run again on run16's database, ended clean in its 43rd pass after
+48 minutes (trial eco-retry). No whole run has used the change yet.
+
 | Target (the specification's) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Clock | 850 MHz (1.176 ns) at SS, hold at every corner | setup +0.1 ps at SS in `func` (`host_drs_ready` to `host_drs_data[211]`), +5.03 ns in `shift` (10 ns clocks), met at TT and FF; hold +2.7 ps at FF in both modes: **met** (run13: setup -4.6 ps; run14: -11.8 ps and hold -1.0 ps) | run15, beeadc0 |
@@ -164,7 +169,8 @@ build of 54b1fe9 (run record run5), whose release run had failed on ir, slack, c
 electrical; run15 replaces it. Run16 did not replace it, because its ECO round was dropped
 and its verdict is worse. The README of commit beeadc0 itself predates run15, so no commit
 yet carries a README that agrees with its own run. The head of main differs from the release
-by the reset tree (7c3c675), the scan enable tree (20eaece) and documents.
+by the reset tree (7c3c675), the scan enable tree (20eaece), the ECO routing change (93e731f)
+and documents.
 
 ## Tools
 
