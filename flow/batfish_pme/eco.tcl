@@ -4,7 +4,7 @@
 source $::block_dir/clock.tcl
 
 # In run6 a round's repair took 12 minutes and each routing attempt 45 or
-# more (10 of them in pin access), so make signoff allows one round.
+# more (10 of them in pin access), so make signoff first allowed one round.
 # An attempt that stops on a pin without access point (DRT-1231) names one
 # or two nets that the repair had not touched. In run11 each of four
 # attempts named other flops' scan enable pins after the named nets had lost

@@ -584,7 +584,7 @@ proc block_reset_trees {} {
 # The scan enable reaches every scan flop's SE pin and the clock gates' test
 # enables, about 23,800 pins. The placement repair buffered it as one net, and
 # its leaf buffers took up to 34 pins over 50 by 56 um, so in the near port's
-# read-data strip (95% of the area in cells) the routed leaves kept 17 of
+# read-data strip (95% of the area in cells) the routed leaves kept 16 of
 # run15's 19 slew misses through two ECO rounds. The net gets a planned tree
 # behind its port buffer, with leaves of at most scan_tree_pins pins within
 # scan_tree_span. The enable is held by case analysis in func mode and has
