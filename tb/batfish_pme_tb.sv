@@ -3117,6 +3117,7 @@ module batfish_pme_tb;
 
     tiers_random(90, 5, 20, 16);
     bring_up();
+    commands_meeting_core_reset();
     mixed_pages(40, 24);
     foreach (page_list[i])
       fw_refill(page_list[i]);
@@ -3209,6 +3210,132 @@ module batfish_pme_tb;
     traffic_run = 0;
     wait_responses();
     settle_migrations();
+    final_checks();
+  endtask
+
+  // CMD_OP writes that meet a core reset
+
+  longint ctl_aw_edge = -1;
+  longint ctl_w_edge = -1;
+
+  always @(posedge reg_clk) begin
+    if (ctl_awvalid && ctl_awready)
+      ctl_aw_edge <= cycle;
+    if (ctl_wvalid && ctl_wready)
+      ctl_w_edge <= cycle;
+  end
+
+  // A START whose CMD_OP write meets a core reset. Edges are counted in clk
+  // cycles from the reg_clk edge at which the control port closes (the first
+  // reg_clk edge that samples rst_n low). The write's handshake comes at edge
+  // write_edge (0 or -2), or only its first half there for the split orders,
+  // and rst_n is sampled low from edge first_low (-1 or 0) to edge last_low.
+  // The write must get SLVERR and no trace of the command may remain.
+  task automatic start_meets_core_reset(int case_number, int order, int write_edge, int first_low, int last_low);
+    bit [25:0] page = make_page(18'h5300 + 18'(case_number), 8'h40 + 8'(case_number));
+    bit        tier = case_number[0];
+    bit [25:0] dest_frame;
+    bit [31:0] index;
+    bit [31:0] status;
+    bit [1:0]  response;
+    bit [31:0] unused;
+    longint    close_edge;
+    int        slot;
+    bit        write_done = 0;
+
+    add_page(page, tier, 0);
+    dest_frame = allocate_frame(!tier);
+    slot = free_slot();
+    index = {9'b0, slot[6:0], 7'b0, 1'b0, page[7:0]};
+    reg_write(REG_CMD_INDEX, index);
+    reg_write(REG_CMD_TAG, {14'b0, page[25:8]});
+    reg_write(REG_CMD_FRAME, location(tier, pages[page].frame));
+    reg_write(REG_CMD_DEST, location(!tier, dest_frame));
+    shadow_index = index;
+    shadow_tag = {14'b0, page[25:8]};
+    shadow_frame = location(tier, pages[page].frame);
+    shadow_dest = location(!tier, dest_frame);
+    fw_wait_idle(status);
+
+    // edge -4 is next
+    before_reg_edge();
+    close_edge = cycle + 4;
+    for (int edge_number = -4; edge_number <= last_low; edge_number++) begin
+      if (edge_number == write_edge - 2)
+        fork
+          begin
+            control.transfer(1, REG_CMD_OP, {29'b0, CMD_START}, 4'hF, order, 0, order == 0 ? 1 : 0, unused,
+                             response);
+            write_done = 1;
+          end
+        join_none
+      if (edge_number == first_low - 1)
+        rst_n_next = 0;
+      if (edge_number == last_low)
+        rst_n_next = 1;
+      @(negedge clk);
+    end
+    model.reset_core();
+    wait (write_done);
+
+    if (order == 2 ? ctl_w_edge != close_edge + write_edge : ctl_aw_edge != close_edge + write_edge)
+      fail($sformatf("case %0d: the first half of CMD_OP was taken in cycle %0d, not %0d", case_number,
+                     order == 2 ? ctl_w_edge : ctl_aw_edge, close_edge + write_edge));
+    if (order != 0 && (order == 2 ? ctl_aw_edge : ctl_w_edge) <= close_edge + last_low)
+      fail($sformatf("case %0d: the second half of CMD_OP was taken in cycle %0d, before the reset ended",
+                     case_number, order == 2 ? ctl_aw_edge : ctl_w_edge));
+    if (response !== RESP_SLVERR)
+      fail($sformatf("case %0d: CMD_OP (START of page %h into slot %0d) met a core reset and was answered %b, expected SLVERR",
+                     case_number, page, slot, response));
+
+    cycles(200);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_BUSY])
+      fail($sformatf("case %0d: STATUS.BUSY set after the core reset", case_number));
+    for (int k = 0; k < 4; k++)
+      reg_expect(REG_ACTIVE0 + 4 * k, 0);
+    for (int line = 0; line < 64; line++)
+      if (copy_read_cycle(tier, {pages[page].frame, line[5:0]}) >= 0) begin
+        fail($sformatf("case %0d: the copier read line %0d of the dropped START's source frame in cycle %0d",
+                       case_number, line, copy_read_cycle(tier, {pages[page].frame, line[5:0]})));
+        break;
+      end
+  endtask
+
+  task automatic commands_meeting_core_reset();
+    int        slot;
+    bit        failed;
+    bit [25:0] page = make_page(18'h53FF, 8'h4F);
+
+    step("CMD_OP taken at the reg_clk edge after a clk edge that sampled rst_n low, rst_n low for three cycles");
+    start_meets_core_reset(0, 0, 0, -1, 1);
+    step("CMD_OP taken at the first reg_clk edge that sampled rst_n low, rst_n low for two cycles");
+    start_meets_core_reset(1, 0, 0, 0, 1);
+    step("CMD_OP taken at the first reg_clk edge that sampled rst_n low, rst_n low for eight cycles");
+    start_meets_core_reset(2, 0, 0, 0, 7);
+    step("CMD_OP address at the closing edge, data after the reset");
+    start_meets_core_reset(3, 1, 0, 0, 1);
+    start_meets_core_reset(4, 1, 0, -1, 1);
+    step("CMD_OP data at the closing edge, address after the reset");
+    start_meets_core_reset(5, 2, 0, 0, 1);
+    start_meets_core_reset(6, 2, 0, -1, 1);
+    step("CMD_OP taken at the reg_clk edge before the closing edge, answered at it");
+    start_meets_core_reset(7, 0, -2, 0, 1);
+    start_meets_core_reset(8, 0, -2, -1, 1);
+
+    step("a START after the resets is carried out");
+    add_page(page, 1, 0);
+    fw_start_new(page, slot, 0);
+    fw_wait_done(slot, failed);
+    if (failed)
+      fail($sformatf("page %h failed", page));
+    fw_end(slot, 1);
+  endtask
+
+  task automatic test_reset_command();
+    tiers_ready(COPY_OUTSTANDING);
+    bring_up();
+    commands_meeting_core_reset();
     final_checks();
   endtask
 
@@ -4352,7 +4479,7 @@ module batfish_pme_tb;
     void'($value$plusargs("watchdog=%d", limit_cycles));
     trace = $test$plusargs("trace");
     if (!(test_name inside {"workload", "latency", "race", "remap", "errors", "core_reset", "reg_reset", "stress", "copier",
-                            "ordering"})) begin
+                            "ordering", "reset_command"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run(0);
     end
@@ -4440,6 +4567,14 @@ module batfish_pme_tb;
     wait (tests_go);
     if (test_name == "ordering") begin
       test_ordering();
+      finish_run(1);
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "reset_command") begin
+      test_reset_command();
       finish_run(1);
     end
   end
