@@ -155,6 +155,24 @@ module control (
     core_open_q <= rst_n;
   end
 
+  // A core reset drops the write that the port holds when it closes, even if its
+  // other half arrives after the reset, so that no CMD_OP taken at the closing edge
+  // reaches the command side and none answered there gets OKAY.
+  logic write_dropped_q;
+  logic write_open;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      write_dropped_q <= 1'b0;
+    end else if (write_go) begin
+      write_dropped_q <= 1'b0;
+    end else if (!core_open_q && (aw_full_q || w_full_q)) begin
+      write_dropped_q <= 1'b1;
+    end
+  end
+
+  assign write_open = core_open_q & rst_n & ~write_dropped_q;
+
   // Outputs drop at once with the register reset, and the readies rise in the first cycle after it.
   assign ctl_awready = aw_room_q & reg_rst_n & core_open_q;
   assign ctl_wready = w_room_q & reg_rst_n & core_open_q;
@@ -167,7 +185,7 @@ module control (
   logic valid_op;
 
   assign valid_op = (w_data_q[2:0] != 3'd0) & (w_data_q[2:0] <= 3'd4);
-  assign command_accept = write_go & (aw_address_q == ADDRESS_CMD_OP) & valid_op & ~busy;
+  assign command_accept = write_go & (aw_address_q == ADDRESS_CMD_OP) & valid_op & ~busy & write_open;
 
   always_comb begin
     case (aw_address_q)
@@ -175,7 +193,7 @@ module control (
         write_ok = 1'b1;
       end
       ADDRESS_CMD_OP: begin
-        write_ok = valid_op & ~busy;
+        write_ok = valid_op & ~busy & write_open;
       end
       default: begin
         write_ok = 1'b0;
@@ -248,7 +266,7 @@ module control (
     if (!reg_rst_n || !rst_n) begin
       clear_q <= 1'b0;
     end else begin
-      clear_q <= write_go & (aw_address_q == ADDRESS_ERROR);
+      clear_q <= write_go & (aw_address_q == ADDRESS_ERROR) & write_open;
     end
   end
 
