@@ -135,7 +135,13 @@ package batfish_pme_model;
     bit [25:0] slot_dest_frame   [128];
     bit [25:0] slot_page         [128];
     bit        slot_must_fail    [128];
+    bit        slot_end_failed   [128];
     line_t     slot_history      [128][64][$];
+
+    // Host writes accepted while their page migrated, by tier line and
+    // data, with the slot. A B error of one after END was applied belongs
+    // to the migration and not to the plain page.
+    int migrating_write [bit [544:0]];
 
     // Logical tier content: what every tier line holds once all writes
     // ordered so far have completed. Lines missing here hold initial_line.
@@ -181,7 +187,9 @@ package batfish_pme_model;
       foreach (slot_active[s]) begin
         slot_active[s] = 0;
         slot_must_fail[s] = 0;
+        slot_end_failed[s] = 0;
       end
+      migrating_write.delete();
       expected.delete();
       pending_key.delete();
       pending_old.delete();
@@ -338,6 +346,8 @@ package batfish_pme_model;
       write_image(t.tier, source_address, request.data);
       if (t.migrating) begin
         bit [31:0] dest_address = {slot_dest_frame[t.slot], request.address[5:0]};
+        migrating_write[{image_key(t.tier, source_address), request.data}] = t.slot;
+        migrating_write[{image_key(slot_dest_tier[t.slot], dest_address), request.data}] = t.slot;
         write_image(slot_dest_tier[t.slot], dest_address, request.data);
         slot_history[t.slot][request.address[5:0]].push_back(request.data);
       end
@@ -454,6 +464,7 @@ package batfish_pme_model;
             slot_dest_frame[slot] = dest_value[25:0];
             slot_page[slot] = {tag, set};
             slot_must_fail[slot] = 0;
+            slot_end_failed[slot] = 0;
             // the destination gets the source content, line by line
             for (int line = 0; line < 64; line++) begin
               bit [31:0] source_address = {frame_value[25:0], line[5:0]};
@@ -512,14 +523,33 @@ package batfish_pme_model;
     endfunction
 
     // A write answered with an error fails a migrating page, or else sets
-    // WRITE_ERROR. The line keeps its old content, which the bench no longer
-    // knows once later writes have been ordered after it.
-    function void write_error_seen(bit tier, bit [31:0] tier_address);
+    // WRITE_ERROR. A write of a migrating page whose error comes after END
+    // was applied, which END waits for, fails the slot at END completion
+    // on the destination and is dropped on the source; so is a copier write
+    // of the page, recognised by its data. The line keeps its old content,
+    // which the bench no longer knows once later writes have been ordered
+    // after it.
+    function void write_error_seen(bit tier, bit [31:0] tier_address, line_t data);
       int slot = slot_of_frame(tier, tier_address[31:6], 0);
+      bit [544:0] key = {image_key(tier, tier_address), data};
       if (slot >= 0)
         slot_must_fail[slot] = 1;
-      else
-        error_bits[ERROR_WRITE_ERROR] = 1;
+      else if (migrating_write.exists(key)) begin
+        int ended = migrating_write[key];
+        if (tier == slot_dest_tier[ended] && tier_address[31:6] == slot_dest_frame[ended])
+          slot_end_failed[ended] = 1;
+      end else begin
+        int copier = -1;
+        for (int s = 0; s < 128; s++)
+          if (!slot_active[s] && slot_dest_tier[s] == tier && slot_dest_frame[s] == tier_address[31:6])
+            foreach (slot_history[s][tier_address[5:0]][i])
+              if (slot_history[s][tier_address[5:0]][i] == data)
+                copier = s;
+        if (copier >= 0)
+          slot_end_failed[copier] = 1;
+        else
+          error_bits[ERROR_WRITE_ERROR] = 1;
+      end
       forget_image(tier, tier_address);
     endfunction
 
@@ -551,6 +581,14 @@ package batfish_pme_model;
       bit [31:0] value = '0;
       for (int i = 0; i < 32; i++)
         value[i] = slot_active[32*k + i];
+      return value;
+    endfunction
+
+    // FAILED of slots that are not active: set by an error that END waited for
+    function bit [31:0] end_failed_word(int k);
+      bit [31:0] value = '0;
+      for (int i = 0; i < 32; i++)
+        value[i] = !slot_active[32*k + i] && slot_end_failed[32*k + i];
       return value;
     endfunction
 

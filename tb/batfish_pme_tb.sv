@@ -1571,7 +1571,7 @@ module batfish_pme_tb;
                32'hFFFF_FFFF);
     for (int k = 0; k < 4; k++) begin
       reg_expect(REG_DONE0 + 4 * k, 0, ~model.active_word(k));
-      reg_expect(REG_FAILED0 + 4 * k, 0, ~model.active_word(k));
+      reg_expect(REG_FAILED0 + 4 * k, model.end_failed_word(k), ~model.active_word(k));
     end
     reg_expect(REG_MISS, 0);
     for (int k = 0; k < 4; k++)
@@ -2752,6 +2752,15 @@ module batfish_pme_tb;
 
     step("write answered with SLVERR on the new tier after END was applied, before END completes");
     write_error_after_end();
+
+    step("copier read error: no new line of the page, and pages that fail while they wait read none");
+    failed_page_picks_no_line();
+
+    step("failed pages are done only once their copier reads are back");
+    failed_page_done_after_its_reads();
+
+    step("write errors of a migrating page that END waits for");
+    end_waits_for_a_write_error();
     final_checks();
   endtask
 
@@ -3097,6 +3106,298 @@ module batfish_pme_tb;
       host_read(line_address(page, line));
     wait_responses();
     expect_errors(6'b000000);
+  endtask
+
+  // Copier reads of a page's lines issued after a given tier cycle
+  function automatic int copy_reads_after(bit tier, bit [25:0] frame, longint after);
+    int count = 0;
+    for (int line = 0; line < 64; line++)
+      if (copy_read_cycle(tier, {frame, line[5:0]}) > after)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int lines_copy_read(bit tier, bit [25:0] frame);
+    return copy_reads_after(tier, frame, -1);
+  endfunction
+
+  task automatic wait_failed_bit(int slot, int limit = 3000);
+    bit [31:0] word;
+    longint    start = cycle;
+    do
+      reg_read(REG_FAILED0 + 4 * (slot / 32), word);
+    while (!word[slot % 32] && cycle - start < limit);
+    if (!word[slot % 32])
+      fail($sformatf("FAILED of slot %0d never set", slot));
+  endtask
+
+  // After a copier read error the copier picks no new line of the page. A
+  // line picked in cycle p reaches AR in p + 4 (bitmap read, decide, issue
+  // and AR registers), and an R taken in cycle r is seen in the enqueue
+  // register in r + 2, so the picks of r - 3 to r + 2 are the most that can
+  // still reach AR after the error.
+  localparam int READS_AFTER_ERROR = 6;
+
+  task automatic failed_page_picks_no_line();
+    bit [25:0] page = make_page(18'h4200, 8'h90);
+    bit [25:0] blocker = make_page(18'h4201, 8'h91);
+    bit [25:0] waiting [2];
+    int        waiting_slot [2];
+    bit [25:0] waiting_dest [2];
+    bit [31:0] error_line [2];
+    bit        error_tier [2];
+    bit [31:0] error_address;
+    longint    error_cycle;
+    longint    start;
+    int        after;
+    int        slot;
+    int        blocker_slot;
+    bit        failed;
+    bit        refused;
+
+    tiers_ready(8);
+    add_page(page, 0, 0);
+    wait_tiers_idle(8);
+    error_address = {pages[page].frame, 6'd0};
+    inject_copy_read_error(0, error_address);
+    fw_start_new(page, slot);
+    start = cycle;
+    while (copy_return_cycle(0, error_address) < 0 && cycle - start < 2000)
+      @(negedge clk);
+    error_cycle = copy_return_cycle(0, error_address);
+    fw_wait_done(slot, failed);
+    if (!failed)
+      fail("a copier read error did not fail the page");
+    wait_tiers_idle(8);
+    after = copy_reads_after(0, pages[page].frame, error_cycle);
+    $display("copier read error taken in cycle %0d, %0d lines read in all, %0d of them after it (at most %0d)",
+             error_cycle, lines_copy_read(0, pages[page].frame), after, READS_AFTER_ERROR);
+    if (error_cycle < 0 || after > READS_AFTER_ERROR)
+      fail($sformatf("%0d copier reads of the failed page issued after its read error, at most %0d were picked before it reached the copier",
+                     after, READS_AFTER_ERROR));
+    fw_end(slot, 0);
+
+    // Two pages fail while they wait behind a page whose reads are held on
+    // AR, one in the next-page register by a destination write error and one
+    // in the FIFO by a source write error.
+    add_page(blocker, 0, 0);
+    for (int i = 0; i < 2; i++) begin
+      waiting[i] = make_page(18'h4202 + i, 8'h92 + i[7:0]);
+      add_page(waiting[i], 1, 0);
+    end
+    set_ar_ready(0, 0);
+    fw_start_new(blocker, blocker_slot);
+    for (int i = 0; i < 2; i++) begin
+      waiting_dest[i] = allocate_frame(0);
+      waiting_slot[i] = free_slot();
+      fw_start(waiting[i], waiting_slot[i], waiting_dest[i], refused);
+    end
+    error_tier[0] = 0;
+    error_line[0] = {waiting_dest[0], 6'd5};
+    error_tier[1] = 1;
+    error_line[1] = {pages[waiting[1]].frame, 6'd6};
+    for (int i = 0; i < 2; i++) begin
+      inject_write_error(error_tier[i], error_line[i], 1);
+      host_write(line_address(waiting[i], 5 + i), new_data());
+    end
+    wait_responses(1000);
+    for (int i = 0; i < 2; i++)
+      wait_failed_bit(waiting_slot[i]);
+    cycles(40);
+    set_ar_ready(0, 100);
+    fw_wait_done(blocker_slot, failed);
+    if (failed)
+      fail("the page ahead of the failed ones failed");
+    for (int i = 0; i < 2; i++) begin
+      fw_wait_done(waiting_slot[i], failed);
+      if (!failed)
+        fail($sformatf("page %h, failed while it waited, done without FAILED", waiting[i]));
+    end
+    wait_tiers_idle(8);
+    for (int i = 0; i < 2; i++) begin
+      string where = i ? "in the FIFO" : "as the next page";
+      int    lines = lines_copy_read(1, pages[waiting[i]].frame);
+      $display("page failed while waiting %s: %0d lines read by the copier", where, lines);
+      if (lines != 0)
+        fail($sformatf("page %h failed while it waited %s, and the copier read %0d of its lines", waiting[i], where,
+                       lines));
+    end
+    fw_end(blocker_slot, 1);
+    for (int i = 0; i < 2; i++) begin
+      fw_end(waiting_slot[i], 0);
+      inject_write_error(error_tier[i], error_line[i], 0);
+    end
+    for (int line = 0; line < 64; line += 7) begin
+      host_read(line_address(page, line));
+      host_read(line_address(blocker, line));
+      host_read(line_address(waiting[0], line));
+      host_read(line_address(waiting[1], line));
+    end
+    wait_responses();
+    tiers_ready(20);
+  endtask
+
+  // A failed page is done only once no copier read of it is out. Copier
+  // reads take 4 to 400 cycles, and the page fails early: by a copier read
+  // error, by a copier write error on the far destination, and by a host
+  // write error on the near source.
+  bit done_watch = 0;
+  bit done_watch_tier;
+  bit [25:0] done_watch_frame;
+  int done_watch_slot;
+
+  always @(negedge clk)
+    if (done_watch && ctl_irq && copy_reads_outstanding(done_watch_tier, done_watch_frame) > 0) begin
+      fail($sformatf("ctl_irq high while %0d copier reads of slot %0d are outstanding",
+                     copy_reads_outstanding(done_watch_tier, done_watch_frame), done_watch_slot));
+      done_watch = 0;
+    end
+
+  task automatic failed_page_done_after_its_reads();
+    string cause [3] = '{"copier read error", "far destination write error", "near source write error"};
+    clear_errors();
+    tiers_ready(16);
+    for (int k = 0; k < 3; k++) begin
+      bit [25:0] page = make_page(18'h4210 + k, 8'h98 + k[7:0]);
+      bit [25:0] dest = allocate_frame(1);
+      bit [31:0] word;
+      bit [31:0] error_line;
+      bit        error_tier;
+      bit        failed;
+      bit        refused;
+      bit        early = 0;
+      int        slot = free_slot();
+      int        outstanding;
+      longint    start;
+      add_page(page, 0, 0);
+      wait_tiers_idle(8);
+      for (int line = 0; line < 64; line++)
+        set_slow_read(0, {pages[page].frame, line[5:0]}, 4 + (line * 53) % 397);
+      case (k)
+        0: begin
+          error_tier = 0;
+          error_line = {pages[page].frame, 6'd0};
+          inject_copy_read_error(0, error_line);
+        end
+        1: begin
+          error_tier = 1;
+          error_line = {dest, 6'd0};
+          inject_write_error(1, error_line, 1);
+        end
+        default: begin
+          error_tier = 0;
+          error_line = {pages[page].frame, 6'd63};
+          inject_write_error(0, error_line, 1);
+        end
+      endcase
+      done_watch_tier = 0;
+      done_watch_frame = pages[page].frame;
+      done_watch_slot = slot;
+      done_watch = 1;
+      fw_start(page, slot, dest, refused);
+      if (k == 2)
+        host_write(line_address(page, 63), new_data());
+      start = cycle;
+      do begin
+        reg_read(REG_DONE0 + 4 * (slot / 32), word);
+        outstanding = copy_reads_outstanding(0, pages[page].frame);
+        if (word[slot % 32] && outstanding > 0 && !early) begin
+          fail($sformatf("%s: DONE of slot %0d reads 1 with %0d copier reads of the slot outstanding", cause[k], slot,
+                         outstanding));
+          early = 1;
+        end
+      end while (!word[slot % 32] && cycle - start < 5000);
+      done_watch = 0;
+      fw_wait_done(slot, failed);
+      $display("%s: slot %0d done %0d cycles after START, FAILED %0d", cause[k], slot, cycle - start, failed);
+      if (!failed)
+        fail($sformatf("%s: the page did not fail", cause[k]));
+      wait_responses(1000);
+      wait_tiers_idle(8);
+      fw_end(slot, 0);
+      near_memory.slow_read.delete();
+      if (k != 0)
+        inject_write_error(error_tier, error_line, 0);
+      for (int line = 0; line < 64; line += 9)
+        host_read(line_address(page, line));
+      wait_responses();
+    end
+    tiers_ready(20);
+  endtask
+
+  // A migration in slot 50 is done, both tiers hold their B responses, and
+  // a host write to line 7 goes to both tiers. END switches the page to its
+  // destination, and then the B responses come back with an error on one
+  // tier. An error of the destination write, which END waits for, shows as
+  // FAILED at END completion. One of the source write is dropped, and
+  // neither sets WRITE_ERROR, since the write was to a migrating page.
+  task automatic end_waits_for_a_write_error();
+    for (int round = 0; round < 3; round++) begin
+      bit        source = round == 1;
+      bit        on_dest = round != 2;
+      bit [25:0] page = make_page(18'h4220 + round, 8'hA8 + round[7:0]);
+      bit [25:0] dest = allocate_frame(!source);
+      bit [31:0] error_line;
+      bit        error_tier;
+      bit        failed;
+      bit        refused;
+      longint    clear_cycle;
+      add_page(page, source, 0);
+      fw_start(page, 50, dest, refused);
+      fw_wait_done(50, failed);
+      if (failed)
+        fail($sformatf("page %h failed on its way to slot 50's destination", page));
+      wait_tiers_idle(8);
+      error_tier = on_dest ? !source : source;
+      error_line = on_dest ? {dest, 6'd7} : {pages[page].frame, 6'd7};
+      inject_write_error(error_tier, error_line, 1);
+      set_b_stall(0, 100);
+      set_b_stall(1, 100);
+      host_write(line_address(page, 7), new_data());
+      wait_responses(1000);
+      cycles(30);
+      fw_end(50, 1, 0);
+      cycles(60);
+      set_b_stall(0, 0);
+      set_b_stall(1, 0);
+      poll_busy_clear(clear_cycle);
+      $display("END of slot 50 complete by cycle %0d after a write error on the %s", clear_cycle,
+               on_dest ? "destination" : "source");
+      reg_expect(REG_FAILED0 + 4, on_dest ? 32'h1 << 18 : 0, 32'h1 << 18);
+      reg_expect(REG_DONE0 + 4, 0, 32'h1 << 18);
+      reg_expect(REG_ACTIVE0 + 4, 0, 32'h1 << 18);
+      expect_errors(6'b000000);
+      wait_tiers_idle(8);
+      inject_write_error(error_tier, error_line, 0);
+      host_read(line_address(page, 7));
+      for (int line = 0; line < 64; line += 5)
+        host_read(line_address(page, line));
+      wait_responses();
+    end
+  endtask
+
+  task automatic test_fail_stop();
+    tiers_ready(8);
+    bring_up();
+    step("copier read error, then pages that fail while they wait");
+    failed_page_picks_no_line();
+    final_checks();
+  endtask
+
+  task automatic test_fail_done();
+    tiers_ready(16);
+    bring_up();
+    step("failed pages with copier reads outstanding");
+    failed_page_done_after_its_reads();
+    final_checks();
+  endtask
+
+  task automatic test_end_error();
+    tiers_ready(20);
+    bring_up();
+    step("write errors that END waits for");
+    end_waits_for_a_write_error();
+    final_checks();
   endtask
 
   task automatic mixed_pages(int count, int sets);
@@ -4352,7 +4653,7 @@ module batfish_pme_tb;
     void'($value$plusargs("watchdog=%d", limit_cycles));
     trace = $test$plusargs("trace");
     if (!(test_name inside {"workload", "latency", "race", "remap", "errors", "core_reset", "reg_reset", "stress", "copier",
-                            "ordering"})) begin
+                            "ordering", "fail_stop", "fail_done", "end_error"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run(0);
     end
@@ -4440,6 +4741,30 @@ module batfish_pme_tb;
     wait (tests_go);
     if (test_name == "ordering") begin
       test_ordering();
+      finish_run(1);
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "fail_stop") begin
+      test_fail_stop();
+      finish_run(1);
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "fail_done") begin
+      test_fail_done();
+      finish_run(1);
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "end_error") begin
+      test_end_error();
       finish_run(1);
     end
   end

@@ -282,7 +282,7 @@ module batfish_pme_tier_memory #(
         if (!b.error)
           acknowledged[b.address] = b.data;
         if (b.error && model != null)
-          model.write_error_seen(TIER, b.address);
+          model.write_error_seen(TIER, b.address, b.data);
       end
       if (r_fire) begin
         r_count++;
