@@ -235,6 +235,9 @@ module batfish_pme #(
   logic [6:0]   page_done_slot;
   logic         page_fail_valid;
   logic [6:0]   page_fail_slot;
+  logic         end_fail_valid;
+  logic [6:0]   end_fail_slot;
+  logic         end_dest_tier;
   logic         copy_near_read_valid;
   logic         copy_near_read_ready;
   logic         copy_far_read_valid;
@@ -522,8 +525,10 @@ module batfish_pme #(
     .window_start        (window_start),
     .window_end          (window_end),
     .window_slot         (window_slot),
+    .window_dest_tier    (start_dest_tier),
     .window_dest_frame   (window_dest_frame),
     .window_slot_active  (window_slot_active),
+    .window_slot_dest_tier (end_dest_tier),
     .page_done_valid     (page_done_valid),
     .page_done_slot      (page_done_slot),
     .page_fail_valid     (page_fail_valid),
@@ -532,6 +537,8 @@ module batfish_pme #(
     .near_fail_slot      (near_fail_slot),
     .far_fail_valid      (far_fail_valid),
     .far_fail_slot       (far_fail_slot),
+    .end_fail_valid      (end_fail_valid),
+    .end_fail_slot       (end_fail_slot),
     .slot_done           (slot_done),
     .slot_failed         (slot_failed),
     .slot_active         (slot_active)
@@ -659,7 +666,10 @@ module batfish_pme #(
     .start_dest_frame    (start_dest_frame),
     .end_valid           (end_valid),
     .end_slot            (end_slot),
+    .end_dest_tier       (end_dest_tier),
     .end_done            (end_done),
+    .end_fail_valid      (end_fail_valid),
+    .end_fail_slot       (end_fail_slot),
     .match_valid         (match_valid),
     .match_slot          (match_slot),
     .match_line          (match_line),
@@ -674,6 +684,11 @@ module batfish_pme #(
     .page_done_slot      (page_done_slot),
     .page_fail_valid     (page_fail_valid),
     .page_fail_slot      (page_fail_slot),
+    .slot_failed         (slot_failed),
+    .near_fail_valid     (near_fail_valid),
+    .near_fail_slot      (near_fail_slot),
+    .far_fail_valid      (far_fail_valid),
+    .far_fail_slot       (far_fail_slot),
     .near_read_valid     (copy_near_read_valid),
     .near_read_ready     (copy_near_read_ready),
     .far_read_valid      (copy_far_read_valid),

@@ -3,7 +3,8 @@
 // reads the line's written bit, and reads the source unless the line was written or killed by
 // a host write. Returns are enqueued to the destination queue and set the copied bit, and a
 // page tracker reports the page done once every line is resolved and the destination queue has
-// acknowledged everything accepted up to then.
+// acknowledged everything accepted up to then. A page that fails picks no further line, and its
+// tracker reports it done once its table entries are gone and that acknowledgement is in.
 module copier #(
   parameter int COPY_OUTSTANDING = 16
 ) (
@@ -20,7 +21,10 @@ module copier #(
   input  logic [25:0]  start_dest_frame,
   input  logic         end_valid,
   input  logic [6:0]   end_slot,
+  input  logic         end_dest_tier,
   output logic         end_done,
+  output logic         end_fail_valid,
+  output logic [6:0]   end_fail_slot,
 
   input  logic         match_valid,
   input  logic [6:0]   match_slot,
@@ -39,6 +43,11 @@ module copier #(
   output logic [6:0]   page_done_slot,
   output logic         page_fail_valid,
   output logic [6:0]   page_fail_slot,
+  input  logic [127:0] slot_failed,
+  input  logic         near_fail_valid,
+  input  logic [6:0]   near_fail_slot,
+  input  logic         far_fail_valid,
+  input  logic [6:0]   far_fail_slot,
 
   output logic         near_read_valid,
   input  logic         near_read_ready,
@@ -132,6 +141,9 @@ module copier #(
   logic [25:0] current_frame_q;
   logic [5:0]  current_line_q;
   logic [1:0]  current_tracker_q;
+  logic        current_failed_q;
+  logic        current_fail;
+  logic        next_failed;
   logic        end_hits_current;
   logic        pick;
   logic        take_next;
@@ -251,6 +263,9 @@ module copier #(
   logic [TRACKERS-1:0] tracker_waiting_q;
   logic [TRACKERS-1:0] tracker_reached_q;
   logic [TRACKERS-1:0] tracker_ended_q;
+  logic [TRACKERS-1:0] tracker_failed_q;
+  logic [TRACKERS-1:0] tracker_fail;
+  logic [TRACKERS-1:0] tracker_entries;
   logic [6:0]          tracker_slot_q     [TRACKERS];
   logic                tracker_tier_q     [TRACKERS];
   logic [25:0]         tracker_frame_q    [TRACKERS];
@@ -275,6 +290,10 @@ module copier #(
   logic        end_near_seen_q;
   logic        end_far_seen_q;
   logic        end_copied_seen_q;
+  logic        end_dest_tier_q;
+  logic        end_failed_q;
+  logic        end_fail_now;
+  logic        end_fail_later;
 
   // FIFO of started pages. A page waits in any free entry, and an age matrix keeps the order:
   // fifo_older_q[i][j] is set when entry j was started before entry i. END frees the entry of
@@ -394,17 +413,38 @@ module copier #(
   // Current page and line sequencer
   assign end_hits_current = end_valid && end_slot == current_slot_q;
   assign advance = !issue_second_valid_q;
-  assign pick = advance && current_valid_q && entry_free && !end_hits_current;
+  assign pick = advance && current_valid_q && entry_free && !end_hits_current && !current_failed_q;
   assign take_next = next_valid_q && next_ready_q && tracker_free && !end_hits_next &&
-                     (!current_valid_q || end_hits_current || (pick && current_line_q == 6'd63));
+                     (!current_valid_q || end_hits_current || current_failed_q || (pick && current_line_q == 6'd63));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_valid_q <= 1'b0;
     end else if (take_next) begin
       current_valid_q <= 1'b1;
-    end else if (end_hits_current || (pick && current_line_q == 6'd63)) begin
+    end else if (end_hits_current || current_failed_q || (pick && current_line_q == 6'd63)) begin
       current_valid_q <= 1'b0;
+    end
+  end
+
+  // Page failure. A failed page leaves the current register like an ended one, and lines
+  // already picked run on. A page that failed while it waited is seen failed as it becomes
+  // current, so it picks no line at all. The flag and the tracker's failed bit set in the same
+  // cycle, which keeps a last pick from hiding behind an empty table.
+  assign current_fail = (enqueue_valid && enqueue_error && enqueue_slot == current_slot_q) ||
+                        (near_fail_valid && near_fail_slot == current_slot_q) ||
+                        (far_fail_valid && far_fail_slot == current_slot_q);
+  assign next_failed = slot_failed[next_page_q.slot] ||
+                       (near_fail_valid && near_fail_slot == next_page_q.slot) ||
+                       (far_fail_valid && far_fail_slot == next_page_q.slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_failed_q <= 1'b0;
+    end else if (take_next) begin
+      current_failed_q <= next_failed;
+    end else if (current_fail) begin
+      current_failed_q <= 1'b1;
     end
   end
 
@@ -760,6 +800,19 @@ module copier #(
     end
   end
 
+  // Failure and table entries of each tracker's page
+  always_comb begin
+    for (int t = 0; t < TRACKERS; t++) begin
+      tracker_fail[t] = (enqueue_valid && enqueue_error && enqueue_tracker == 2'(t)) ||
+                        (near_fail_valid && near_fail_slot == tracker_slot_q[t]) ||
+                        (far_fail_valid && far_fail_slot == tracker_slot_q[t]);
+      tracker_entries[t] = 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        tracker_entries[t] = tracker_entries[t] || (entry_valid_q[e] && entry_tracker_q[e] == 2'(t));
+      end
+    end
+  end
+
   always_comb begin
     done_select = '0;
     for (int t = TRACKERS - 1; t >= 0; t--) begin
@@ -776,6 +829,7 @@ module copier #(
       tracker_waiting_q <= '0;
       tracker_reached_q <= '0;
       tracker_ended_q <= '0;
+      tracker_failed_q <= '0;
       page_done_q <= 1'b0;
     end else begin
       page_done_q <= |done_select;
@@ -785,13 +839,20 @@ module copier #(
           tracker_waiting_q[t] <= 1'b0;
           tracker_reached_q[t] <= 1'b0;
           tracker_ended_q[t] <= 1'b0;
+          tracker_failed_q[t] <= next_failed;
         end else if (done_select[t] || (end_done && tracker_ended_q[t])) begin
           tracker_valid_q[t] <= 1'b0;
           tracker_waiting_q[t] <= 1'b0;
           tracker_reached_q[t] <= 1'b0;
           tracker_ended_q[t] <= 1'b0;
+          tracker_failed_q[t] <= 1'b0;
         end else begin
-          if (tracker_valid_q[t] && tracker_resolved_q[t] == 7'd64) begin
+          if (tracker_fail[t]) begin
+            tracker_failed_q[t] <= 1'b1;
+          end
+          // A failed page never resolves all 64 lines, so it waits once its entries are gone.
+          if (tracker_valid_q[t] &&
+              (tracker_resolved_q[t] == 7'd64 || (tracker_failed_q[t] && !tracker_entries[t]))) begin
             tracker_waiting_q[t] <= 1'b1;
           end
           if (tracker_waiting_q[t] && tracker_acked[t] == tracker_barrier_q[t]) begin
@@ -856,7 +917,9 @@ module copier #(
   // END: wait until the slot has no entry left, then until both queues have acknowledged every
   // write accepted by then and the copied-bit sets pushed by then are sent. We wait for the source
   // queue too, because a late B error of a host write to the ended page would otherwise fail the
-  // next page started in the slot.
+  // next page started in the slot. A destination write error of the slot in the wait is kept and
+  // reported with end_done, since the mirror has cleared the slot by then. Source errors in the
+  // wait are dropped, because the page has left the source.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       end_slot_entries[e] = entry_valid_q[e] && entry_slot_q[e] == end_slot_q;
@@ -913,9 +976,28 @@ module copier #(
     end
   end
 
+  assign end_fail_now = end_dest_tier ? (far_fail_valid && far_fail_slot == end_slot) :
+                                         (near_fail_valid && near_fail_slot == end_slot);
+  assign end_fail_later = end_dest_tier_q ? (far_fail_valid && far_fail_slot == end_slot_q) :
+                                            (near_fail_valid && near_fail_slot == end_slot_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_failed_q <= 1'b0;
+    end else if (end_state_q == END_IDLE) begin
+      end_failed_q <= end_valid && end_fail_now;
+    end else if (end_fail_later) begin
+      end_failed_q <= 1'b1;
+    end
+  end
+
+  assign end_fail_valid = end_done && end_failed_q;
+  assign end_fail_slot = end_slot_q;
+
   always_ff @(posedge clk) begin
     if (end_valid && end_state_q == END_IDLE) begin
       end_slot_q <= end_slot;
+      end_dest_tier_q <= end_dest_tier;
     end
     if (end_state_q == END_ENTRIES) begin
       end_near_barrier_q <= near_accepted_count;

@@ -1,8 +1,8 @@
 // Mirror state of the migration window: the window table and the copied and written bitmaps.
 // The window table keeps, for each of the 128 slots, the active, done and failed bits and the
-// destination frame in flops. In stage 3 a host write to a migrating page raises the copier match
-// and sets its written bit in every cycle it sits there, and a host read of a migrating page reads
-// its copied row as it moves on; stage 4 picks the line's bit from that row.
+// destination tier and frame in flops. In stage 3 a host write to a migrating page raises the
+// copier match and sets its written bit in every cycle it sits there, and a host read of a
+// migrating page reads its copied row as it moves on; stage 4 picks the line's bit from that row.
 module mirror (
   input  logic         clk,
   input  logic         rst_n,
@@ -42,8 +42,10 @@ module mirror (
   input  logic         window_start,
   input  logic         window_end,
   input  logic [6:0]   window_slot,
+  input  logic         window_dest_tier,
   input  logic [25:0]  window_dest_frame,
   output logic         window_slot_active,
+  output logic         window_slot_dest_tier,
 
   // page status pulses
   input  logic         page_done_valid,
@@ -54,6 +56,8 @@ module mirror (
   input  logic [6:0]   near_fail_slot,
   input  logic         far_fail_valid,
   input  logic [6:0]   far_fail_slot,
+  input  logic         end_fail_valid,
+  input  logic [6:0]   end_fail_slot,
 
   // status for the control registers
   output logic [127:0] slot_done,
@@ -65,12 +69,14 @@ module mirror (
   logic [127:0] active_q;
   logic [127:0] done_q;
   logic [127:0] failed_q;
+  logic [127:0] dest_tier_q;
   logic [25:0]  dest_frame_q [128];
 
   logic [127:0] start_onehot;
   logic [127:0] end_onehot;
   logic [127:0] done_onehot;
   logic [127:0] fail_onehot;
+  logic [127:0] end_fail_onehot;
   logic [127:0] clear;
 
   assign start_onehot = window_start ? (128'd1 << window_slot) : 128'd0;
@@ -79,10 +85,13 @@ module mirror (
   assign fail_onehot = (page_fail_valid ? (128'd1 << page_fail_slot) : 128'd0)
                      | (near_fail_valid ? (128'd1 << near_fail_slot) : 128'd0)
                      | (far_fail_valid ? (128'd1 << far_fail_slot) : 128'd0);
+  assign end_fail_onehot = end_fail_valid ? (128'd1 << end_fail_slot) : 128'd0;
   assign clear = start_onehot | end_onehot;
 
   // A pulse for a slot that is not active belongs to a page that has already ended, so it is
-  // dropped. A failed page is done too.
+  // dropped. Done comes from the copier alone, also for a failed page, because the page is done
+  // only once its copier reads are back. A destination write error that END waited for sets
+  // failed at END completion, when the slot is no longer active.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_q <= '0;
@@ -90,18 +99,20 @@ module mirror (
       failed_q <= '0;
     end else begin
       active_q <= (active_q | start_onehot) & ~end_onehot;
-      done_q <= (done_q | ((done_onehot | fail_onehot) & active_q)) & ~clear;
-      failed_q <= (failed_q | (fail_onehot & active_q)) & ~clear;
+      done_q <= (done_q | (done_onehot & active_q)) & ~clear;
+      failed_q <= (failed_q | (fail_onehot & active_q) | end_fail_onehot) & ~clear;
     end
   end
 
   always_ff @(posedge clk) begin
     if (window_start) begin
+      dest_tier_q[window_slot] <= window_dest_tier;
       dest_frame_q[window_slot] <= window_dest_frame;
     end
   end
 
   assign window_slot_active = active_q[window_slot];
+  assign window_slot_dest_tier = dest_tier_q[window_slot];
   assign slot_done = done_q;
   assign slot_failed = failed_q;
   assign slot_active = active_q;
