@@ -192,6 +192,8 @@ engine does not carry out are dropped after the response, and set a bit in ``ERR
      - ``RWD_OPCODE``
 
 Dropped opcodes are decided at acceptance and never reach the lookup, so they never miss. A
+dropped opcode is answered, and sets its ``ERROR`` bit, only after every request accepted
+before it has left the skid buffers, so a request held ahead of it also delays the answer. A
 read returns one DRS with the read's tag. A MemWr returns one NDR Cmp with its tag once the
 write is in every write queue that it needs, because every later read sees it from then on.
 Responses may return in any order; the host matches them by tag.
@@ -336,7 +338,8 @@ Registers
 ~~~~~~~~~
 
 Byte offsets. Bits not listed read as zero and ignore writes. A write applies only the bytes
-whose strobe is set, except ``CMD_OP`` and ``ERROR``, which act on a write with any strobe.
+whose strobe is set, except ``CMD_OP`` and ``ERROR``, which act on every write whatever its
+strobes, including a write with no strobe set.
 
 .. list-table::
    :header-rows: 1
@@ -461,24 +464,31 @@ requests in lookup order: a request sees either none or all of it.
      - applied
    * - ``END``
      - the slot is not active, or the way does not hold a migrating page
-     - The way of the set gets tag, tier and frame of the final translation (normally the
-       destination, or the source after a failure or to cancel) and stops migrating. The slot
-       becomes inactive and its ``DONE`` and ``FAILED`` bits clear. The copier stops the slot
-       and drops its outstanding reads.
+     - The way must hold the page that migrates in this slot. An ``END`` that names a page
+       migrating in another slot is forbidden, and its outcome is undefined. The way of the
+       set gets tag, tier and frame of the final translation (normally the destination, or the
+       source after a failure or to cancel) and stops migrating. The slot becomes inactive and
+       its ``DONE`` and ``FAILED`` bits clear. The copier stops the slot and drops its
+       outstanding reads.
      - the slot has no copier read outstanding, every write accepted on either tier up to
        then has its B response, and every host read sent to a tier before the command
        was applied has returned
+
+Firmware must not give both ways of a set the same tag. If it does, the lookup uses way 0.
 
 ``END`` carries the final translation so that the page changes tier in one step. Between
 ``START`` and ``END`` the page is migrating: host writes go to both tiers and host reads go to
 the source tier, or to the destination tier once the line has been copied, as long as the page
 has not failed and no write to that line is waiting for its B response on the destination.
+The check is hashed, so a write of another line can also send the read to the source.
 
 A page is done when each of its 64 lines has been copied or written by the host, the slot has
 no copier read outstanding, and the newest write accepted on the destination tier at that
-moment has its B response. Later host writes do not delay it. Any error response to a copier
-read, or to a write of the page on either tier, marks the page failed; a failed page is done
-too. Firmware switches only pages that are done and not failed.
+moment has its B response. A line counts as written once a host write of it has passed the
+lookup, even while that write still waits to enter its queues. Later host writes do not delay
+it. Any error response to a copier read, or to a write of the page on either tier, marks the
+page failed; a failed page is done too. Firmware switches only pages that are done and not
+failed.
 
 The copier handles the queued pages in order and sustains one line per cycle while the tier's
 round trip, from AR handshake to R handshake, stays within ``COPY_OUTSTANDING`` cycles
@@ -519,8 +529,9 @@ registers, so they drop at the first ``clk`` edge at which ``rst_n`` is sampled 
 transfer on that edge is discarded on both sides, since the memory controllers are reset with
 it. The control port gates its outputs with ``reg_rst_n`` in the same way on ``reg_clk``. It
 sees ``rst_n`` through a ``reg_clk`` register, so it closes at the first ``reg_clk`` edge at
-which ``rst_n`` is sampled low and opens one ``reg_clk`` cycle after the first edge at which
-``rst_n`` is sampled high. ``rst_n`` must therefore stay low for at least two ``clk`` cycles.
+which ``rst_n`` is sampled low and can take a transfer again at the ``reg_clk`` edge after the
+first ``reg_clk`` edge at which ``rst_n`` is sampled high. ``rst_n`` must therefore stay low
+for at least two ``clk`` cycles.
 The first host request after ``rst_n`` misses, because every translation is invalid.
 
 Performance
@@ -541,5 +552,5 @@ Performance
    * - Write latency
      - at most 12 cycles
      - from the ``host_rwd`` handshake to the AW and W handshakes on every tier that the write
-       needs; queues empty, tier ports ready, no command pending, and no host read of the line
-       outstanding
+       needs; queues empty, tier ports ready, no command pending, no host read of the line
+       outstanding, and no copier read outstanding on a tier that the write needs

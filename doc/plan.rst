@@ -137,7 +137,8 @@ stall drives a few gate enables and not 512 flop enables.
      - Work
    * - 0
      - accept
-     - Handshake into a skid register; unsupported opcodes are answered or dropped here
+     - Handshake into a skid register; unsupported opcodes are answered or dropped at the skid
+       head, in acceptance order
    * - 1
      - arbitrate
      - Replay FIFO first, then the older channel head (RwD on a tie); both way SRAMs read
@@ -177,12 +178,15 @@ Ordering rules
   filter of its outstanding lines; a hit sends the read to its tier's wait buffer with the
   queue's accepted count, and the read is released when the acknowledged count reaches it.
   Later reads to other lines pass a waiting read.
-- A host write is held at stage 4 while an earlier host read of the same line is outstanding,
-  because AXI lets a later write overtake a read.
+- A host write is held at stage 4 while an earlier host read of the same line, or a copier read
+  of that line, is outstanding, because AXI lets a later write overtake a read. Copier reads are
+  compared on the tier and the low 14 bits of the tier line address, so a read of another frame
+  can hold the write too.
 - A host read of a migrating page goes to the destination only if the line is copied, the
   page has not failed and no write to the line is outstanding on the destination. Otherwise it
   goes to the source, which every host write of the page also reaches. So a destination write
-  error never leaves a host read with stale data.
+  error never leaves a host read with stale data. The destination queue's filter is hashed, so
+  a write of another line can also send the read to the source.
 - The copier allocates a table entry for line L before it reads L's written bit, so the stage-3
   match sees it from that cycle on. A host write to L marks every matching entry killed, including
   the one being allocated in the same cycle and a return that reaches enqueue in the same cycle.
