@@ -135,13 +135,17 @@ Firmware
 --------
 
 - Remap entries are filled with ``REFILL``; pages are moved only with ``START`` and ``END``.
+  Both ways of a set must never hold the same tag, and an ``END`` must name the slot in which
+  its page migrates.
 - Wait for ``STATUS.BUSY`` to clear before writing the next command; a ``CMD_OP`` write while
-  busy gets SLVERR and is ignored.
+  busy, or one that meets a core reset, gets SLVERR and is ignored.
 - Switch a page with ``END`` only once its ``DONE`` bit is set and its ``FAILED`` bit is
   clear, and give ``END`` the destination as the final translation. For a failed or cancelled
   page give the source. ``END`` completes only after the slot's outstanding copier reads, its
   destination writes and all earlier host reads have finished, so the source frame can be
-  reused as soon as ``BUSY`` clears.
+  reused as soon as ``BUSY`` clears. Read the slot's ``FAILED`` bit once ``BUSY`` clears: it is
+  set if a destination write that the ``END`` waited for was answered with an error, and that
+  line then reads back as an error.
 
 Power
 -----

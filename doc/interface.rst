@@ -412,7 +412,8 @@ strobes, including a write with no strobe set.
      - ``FAILED0`` to ``FAILED3``
      - RO
      - 0
-     - bit i of ``FAILEDk``: the slot's page has failed
+     - bit i of ``FAILEDk``: the slot's page has failed, or, after ``END``, a write on the
+       slot's destination tier that the ``END`` waited for was answered with an error
    * - 0x060 to 0x06C
      - ``ACTIVE0`` to ``ACTIVE3``
      - RO
@@ -428,8 +429,9 @@ Commands
 ~~~~~~~~
 
 Firmware writes ``CMD_INDEX``, ``CMD_TAG``, ``CMD_FRAME`` and ``CMD_DEST`` and then
-``CMD_OP``. A ``CMD_OP`` write while ``BUSY`` is set, or with a code that is not a command,
-gets SLVERR and is ignored without setting ``COMMAND_REFUSED``. Any other ``CMD_OP`` write
+``CMD_OP``. A ``CMD_OP`` write while ``BUSY`` is set, with a code that is not a command, or
+dropped by a core reset (see Resets) gets SLVERR and is ignored without setting
+``COMMAND_REFUSED``. Any other ``CMD_OP`` write
 gets OKAY, and a command that the table below refuses sets ``COMMAND_REFUSED`` instead of
 acting. ``CMD_OP`` reads as zero. The engine copies the ``CMD_*`` registers when it takes the
 command, so firmware may write them again while ``BUSY`` is set. ``BUSY`` is set from the
@@ -469,7 +471,9 @@ requests in lookup order: a request sees either none or all of it.
        set gets tag, tier and frame of the final translation (normally the destination, or the
        source after a failure or to cancel) and stops migrating. The slot becomes inactive and
        its ``DONE`` and ``FAILED`` bits clear. The copier stops the slot and drops its
-       outstanding reads.
+       outstanding reads. If a write of the page on the slot's destination tier that the
+       ``END`` waits for is answered with an error, the slot's ``FAILED`` bit is set at
+       completion and ``DONE`` stays clear.
      - the slot has no copier read outstanding, every write accepted on either tier up to
        then has its B response, and every host read sent to a tier before the command
        was applied has returned
@@ -487,8 +491,10 @@ no copier read outstanding, and the newest write accepted on the destination tie
 moment has its B response. A line counts as written once a host write of it has passed the
 lookup, even while that write still waits to enter its queues. Later host writes do not delay
 it. Any error response to a copier read, or to a write of the page on either tier, marks the
-page failed; a failed page is done too. Firmware switches only pages that are done and not
-failed.
+page failed at once. The copier then picks no further line of the page, and the failed page is
+done once the slot has no copier read outstanding and the newest write accepted on the
+destination tier at that moment has its B response. Firmware switches only pages that are done
+and not failed.
 
 The copier handles the queued pages in order and sustains one line per cycle while the tier's
 round trip, from AR handshake to R handshake, stays within ``COPY_OUTSTANDING`` cycles
@@ -531,7 +537,10 @@ it. The control port gates its outputs with ``reg_rst_n`` in the same way on ``r
 sees ``rst_n`` through a ``reg_clk`` register, so it closes at the first ``reg_clk`` edge at
 which ``rst_n`` is sampled low and can take a transfer again at the ``reg_clk`` edge after the
 first ``reg_clk`` edge at which ``rst_n`` is sampled high. ``rst_n`` must therefore stay low
-for at least two ``clk`` cycles.
+for at least two ``clk`` cycles. A ``CMD_OP`` write that the port holds, in whole or in part,
+at the edge at which it closes, or takes at that edge, is dropped and gets SLVERR, also when
+its other half arrives after the reset. An ``ERROR`` write there gets OKAY and clears nothing,
+since the reset clears ``ERROR``, and writes of the other registers are carried out.
 The first host request after ``rst_n`` misses, because every translation is invalid.
 
 Performance

@@ -194,8 +194,10 @@ Ordering rules
 - The copier does not read a page until every write accepted on the source tier before the
   ``START`` is acknowledged. ``START`` itself is applied only after earlier host requests are
   enqueued, and later host writes are covered by the written bits and the match.
-- A page is done when every line is copied or written, no table entry of its slot is left, and
-  the destination's newest write at that moment is acknowledged. Any error marks it failed.
+- A page is done when every line is copied or written, or the page has failed, no table entry
+  of its slot is left, and the destination's newest write at that moment is acknowledged. Any
+  error marks the page failed, and the copier picks no further line of a failed page. A
+  destination write error that ``END`` waits for marks the slot failed at ``END`` completion.
 - ``END`` carries the final translation and applies it together with clearing the slot. It
   completes only when the slot has no table entry, every write accepted on either tier by then
   is acknowledged, and every host read sent before it has returned, so a frame can be reused for
