@@ -473,7 +473,7 @@ requests in lookup order: a request sees either none or all of it.
        its ``DONE`` and ``FAILED`` bits clear. The copier stops the slot and drops its
        outstanding reads. If a write of the page on the slot's destination tier that the
        ``END`` waits for is answered with an error, the slot's ``FAILED`` bit is set at
-       completion and ``DONE`` stays clear.
+       completion and ``DONE`` stays clear. Such an error on the source tier is not reported.
      - the slot has no copier read outstanding, every write accepted on either tier up to
        then has its B response, and every host read sent to a tier before the command
        was applied has returned
@@ -493,8 +493,9 @@ lookup, even while that write still waits to enter its queues. Later host writes
 it. Any error response to a copier read, or to a write of the page on either tier, marks the
 page failed at once. The copier then picks no further line of the page, and the failed page is
 done once the slot has no copier read outstanding and the newest write accepted on the
-destination tier at that moment has its B response. Firmware switches only pages that are done
-and not failed.
+destination tier at that moment has its B response. A page that fails before the copier
+reaches it is not read at all. ``FAILED`` can therefore read 1 before ``DONE``, and firmware
+switches only pages that are done and not failed.
 
 The copier handles the queued pages in order and sustains one line per cycle while the tier's
 round trip, from AR handshake to R handshake, stays within ``COPY_OUTSTANDING`` cycles
