@@ -14,9 +14,13 @@ specification (Batfish-PME interface). Here we describe how the block does it, a
 main sizes and margins.
 
 The RTL is frozen at commit 0857089. A later RTL change needs a reason from a report, a
-review finding or a failing test, and its commit names it. One change has been made since:
-commit f597ccd sizes the copy read tracker from the copier's table (Batfish-PME design
-review, DR-15), and every run from route-2 on uses it.
+review finding or a failing test, and its commit names it. Two changes have been made since.
+Commit f597ccd sizes the copy read tracker from the copier's table (Batfish-PME design
+review, DR-15), and every run from route-2 on uses it. Commits 7786deb and 2e65dc8 mend four
+faults that directed tests found: the control port drops a ``CMD_OP`` write that meets a core
+reset, the copier picks no line of a failed page, a failed page is done only once its copier
+reads are back, and a destination write error that ``END`` waits for sets ``FAILED`` at
+completion. Every run from run17 on uses them.
 
 Names
 -----
