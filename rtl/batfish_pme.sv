@@ -684,7 +684,6 @@ module batfish_pme #(
     .page_done_slot      (page_done_slot),
     .page_fail_valid     (page_fail_valid),
     .page_fail_slot      (page_fail_slot),
-    .slot_failed         (slot_failed),
     .near_fail_valid     (near_fail_valid),
     .near_fail_slot      (near_fail_slot),
     .far_fail_valid      (far_fail_valid),

@@ -4,7 +4,8 @@
 // a host write. Returns are enqueued to the destination queue and set the copied bit, and a
 // page tracker reports the page done once every line is resolved and the destination queue has
 // acknowledged everything accepted up to then. A page that fails picks no further line, and its
-// tracker reports it done once its table entries are gone and that acknowledgement is in.
+// tracker reports it done once its table entries are gone and that acknowledgement is in. A page
+// that fails while it waits is never read, and it is reported done from where it waits.
 module copier #(
   parameter int COPY_OUTSTANDING = 16
 ) (
@@ -43,7 +44,6 @@ module copier #(
   output logic [6:0]   page_done_slot,
   output logic         page_fail_valid,
   output logic [6:0]   page_fail_slot,
-  input  logic [127:0] slot_failed,
   input  logic         near_fail_valid,
   input  logic [6:0]   near_fail_slot,
   input  logic         far_fail_valid,
@@ -124,6 +124,14 @@ module copier #(
   logic [4:0]            waiting_count_q;
   logic                  fifo_end_waiting;
   logic                  next_leave;
+  logic [FIFO_DEPTH-1:0] fifo_live;
+  logic [FIFO_DEPTH-1:0] fifo_fail;
+  logic [FIFO_DEPTH-1:0] fifo_failed_q;
+  logic [FIFO_DEPTH-1:0] fifo_reached_q;
+  logic [8:0]            fifo_barrier_q [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0] fifo_done_ready;
+  logic [FIFO_DEPTH-1:0] fifo_done_select;
+  logic                  fifo_done_leave;
 
   // next page
   logic        next_load;
@@ -133,6 +141,13 @@ module copier #(
   logic        next_ready_q;
   logic [8:0]  next_source_acked;
   logic        end_hits_next;
+  logic        next_fail;
+  logic        next_fail_on_load;
+  logic        next_failed_q;
+  logic        next_reached_q;
+  logic [8:0]  next_fail_barrier_q;
+  logic [8:0]  next_dest_acked;
+  logic        next_done_select;
 
   // current page
   logic        current_valid_q;
@@ -276,6 +291,8 @@ module copier #(
   logic [1:0]          tracker_index;
   logic                tracker_free;
   logic [TRACKERS-1:0] done_select;
+  logic                tracker_done;
+  logic [6:0]          done_slot;
   logic                page_done_q;
   logic                page_fail_q;
 
@@ -315,12 +332,14 @@ module copier #(
 
   assign fifo_write = start_valid ? fifo_free : '0;
 
-  // Oldest waiting page
+  // Oldest waiting page that has not failed
+  assign fifo_live = fifo_valid_q & ~fifo_failed_q;
+
   always_comb begin
     fifo_head_bits = '0;
     for (int i = 0; i < FIFO_DEPTH; i++) begin
       fifo_end_hits[i] = end_valid && fifo_page[i].slot == end_slot;
-      fifo_head_select[i] = fifo_valid_q[i] && !(|(fifo_older_q[i] & fifo_valid_q));
+      fifo_head_select[i] = fifo_live[i] && !(|(fifo_older_q[i] & fifo_live));
       fifo_head_bits = fifo_head_bits | ({$bits(page_t){fifo_head_select[i]}} & fifo_page[i]);
     end
   end
@@ -328,7 +347,7 @@ module copier #(
   assign fifo_head = page_t'(fifo_head_bits);
   assign fifo_head_live = |(fifo_head_select & ~fifo_end_hits);
   assign next_load = fifo_head_live && !next_valid_q;
-  assign fifo_leave = fifo_end_hits | (next_load ? fifo_head_select : '0);
+  assign fifo_leave = fifo_end_hits | fifo_done_select | (next_load ? fifo_head_select : '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -341,13 +360,59 @@ module copier #(
   // Waiting pages. A START never meets an END, and a slot waits in one place at most, so at
   // most two pages leave in a cycle: one to the current page and one ended in the FIFO.
   assign fifo_end_waiting = |(fifo_end_hits & fifo_valid_q);
-  assign next_leave = take_next || (next_valid_q && end_hits_next);
+  assign fifo_done_leave = |fifo_done_select;
+  assign next_leave = take_next || (next_valid_q && end_hits_next) || next_done_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting_count_q <= '0;
     end else begin
-      waiting_count_q <= waiting_count_q + 5'(start_valid) - 5'(fifo_end_waiting) - 5'(next_leave);
+      waiting_count_q <= waiting_count_q + 5'(start_valid) - 5'(fifo_end_waiting) - 5'(fifo_done_leave) -
+                         5'(next_leave);
+    end
+  end
+
+  // Failure while waiting. A write error of a waiting page on either tier takes the page out of
+  // the order, so the copier never reaches it, and we keep the destination's accepted count of
+  // that cycle. The page is done once the destination's acknowledged count has reached it, with
+  // no wait for the pages ahead. The mirror drops a fail pulse in the START cycle, and so do we,
+  // because the entry is not valid yet.
+  always_comb begin
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      fifo_fail[i] = fifo_valid_q[i] &&
+                     ((near_fail_valid && near_fail_slot == fifo_page[i].slot) ||
+                      (far_fail_valid && far_fail_slot == fifo_page[i].slot));
+      fifo_done_ready[i] = fifo_valid_q[i] && fifo_reached_q[i] && !fifo_end_hits[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_failed_q <= '0;
+      fifo_reached_q <= '0;
+    end else begin
+      for (int i = 0; i < FIFO_DEPTH; i++) begin
+        if (fifo_write[i]) begin
+          fifo_failed_q[i] <= 1'b0;
+          fifo_reached_q[i] <= 1'b0;
+        end else begin
+          if (fifo_fail[i]) begin
+            fifo_failed_q[i] <= 1'b1;
+          end
+          if (fifo_failed_q[i] &&
+              (fifo_page[i].dest_tier ? far_acked_count : near_acked_count) == fifo_barrier_q[i]) begin
+            fifo_reached_q[i] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      if (fifo_fail[i] && !fifo_failed_q[i]) begin
+        fifo_barrier_q[i] <= fifo_page[i].dest_tier ? far_accepted_count : near_accepted_count;
+      end
     end
   end
 
@@ -394,7 +459,7 @@ module copier #(
       next_valid_q <= 1'b1;
       next_ready_q <= 1'b0;
     end else begin
-      if (take_next || end_hits_next) begin
+      if (take_next || end_hits_next || next_done_select) begin
         next_valid_q <= 1'b0;
       end
       if (next_valid_q && next_source_acked == next_barrier_q) begin
@@ -410,11 +475,43 @@ module copier #(
     end
   end
 
+  // A next page that fails is never taken, and it is done from here, by the same rule as a
+  // failed page in the FIFO. A fail pulse in the load cycle is meant for the head entry.
+  assign next_fail = (near_fail_valid && near_fail_slot == next_page_q.slot) ||
+                     (far_fail_valid && far_fail_slot == next_page_q.slot);
+  assign next_fail_on_load = |(fifo_head_select & fifo_fail);
+  assign next_dest_acked = next_page_q.dest_tier ? far_acked_count : near_acked_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_failed_q <= 1'b0;
+      next_reached_q <= 1'b0;
+    end else if (next_load) begin
+      next_failed_q <= next_fail_on_load;
+      next_reached_q <= 1'b0;
+    end else begin
+      if (next_valid_q && next_fail) begin
+        next_failed_q <= 1'b1;
+      end
+      if (next_valid_q && next_failed_q && next_dest_acked == next_fail_barrier_q) begin
+        next_reached_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_load) begin
+      next_fail_barrier_q <= fifo_head.dest_tier ? far_accepted_count : near_accepted_count;
+    end else if (next_valid_q && next_fail && !next_failed_q) begin
+      next_fail_barrier_q <= next_page_q.dest_tier ? far_accepted_count : near_accepted_count;
+    end
+  end
+
   // Current page and line sequencer
   assign end_hits_current = end_valid && end_slot == current_slot_q;
   assign advance = !issue_second_valid_q;
   assign pick = advance && current_valid_q && entry_free && !end_hits_current && !current_failed_q;
-  assign take_next = next_valid_q && next_ready_q && tracker_free && !end_hits_next &&
+  assign take_next = next_valid_q && next_ready_q && tracker_free && !end_hits_next && !next_failed_q &&
                      (!current_valid_q || end_hits_current || current_failed_q || (pick && current_line_q == 6'd63));
 
   always_ff @(posedge clk) begin
@@ -428,15 +525,13 @@ module copier #(
   end
 
   // Page failure. A failed page leaves the current register like an ended one, and lines
-  // already picked run on. A page that failed while it waited is seen failed as it becomes
-  // current, so it picks no line at all. The flag and the tracker's failed bit set in the same
-  // cycle, which keeps a last pick from hiding behind an empty table.
+  // already picked run on. A page that fails in the cycle it becomes current picks no line at
+  // all. The flag and the tracker's failed bit set in the same cycle, which keeps a last pick
+  // from hiding behind an empty table.
   assign current_fail = (enqueue_valid && enqueue_error && enqueue_slot == current_slot_q) ||
                         (near_fail_valid && near_fail_slot == current_slot_q) ||
                         (far_fail_valid && far_fail_slot == current_slot_q);
-  assign next_failed = slot_failed[next_page_q.slot] ||
-                       (near_fail_valid && near_fail_slot == next_page_q.slot) ||
-                       (far_fail_valid && far_fail_slot == next_page_q.slot);
+  assign next_failed = next_fail;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -823,6 +918,37 @@ module copier #(
     end
   end
 
+  // One done a cycle: trackers first, then the next page, then the lowest FIFO entry. A page
+  // that is not picked keeps its reached bit and goes in a later cycle.
+  assign tracker_done = |done_select;
+  assign next_done_select = next_valid_q && next_reached_q && !end_hits_next && !tracker_done;
+
+  always_comb begin
+    fifo_done_select = '0;
+    if (!tracker_done && !next_done_select) begin
+      for (int i = FIFO_DEPTH - 1; i >= 0; i--) begin
+        if (fifo_done_ready[i]) begin
+          fifo_done_select = '0;
+          fifo_done_select[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    done_slot = next_page_q.slot;
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      if (fifo_done_select[i]) begin
+        done_slot = fifo_page[i].slot;
+      end
+    end
+    for (int t = 0; t < TRACKERS; t++) begin
+      if (done_select[t]) begin
+        done_slot = tracker_slot_q[t];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tracker_valid_q <= '0;
@@ -832,7 +958,7 @@ module copier #(
       tracker_failed_q <= '0;
       page_done_q <= 1'b0;
     end else begin
-      page_done_q <= |done_select;
+      page_done_q <= tracker_done || next_done_select || fifo_done_leave;
       for (int t = 0; t < TRACKERS; t++) begin
         if (take_next && tracker_select[t]) begin
           tracker_valid_q[t] <= 1'b1;
@@ -886,10 +1012,8 @@ module copier #(
   end
 
   always_ff @(posedge clk) begin
-    for (int t = 0; t < TRACKERS; t++) begin
-      if (done_select[t]) begin
-        page_done_slot <= tracker_slot_q[t];
-      end
+    if (tracker_done || next_done_select || fifo_done_leave) begin
+      page_done_slot <= done_slot;
     end
   end
 
