@@ -20,7 +20,9 @@ review, DR-15), and every run from route-2 on uses it. Commits 7786deb and 2e65d
 faults that directed tests found: the control port drops a ``CMD_OP`` write that meets a core
 reset, the copier picks no line of a failed page, a failed page is done only once its copier
 reads are back, and a destination write error that ``END`` waits for sets ``FAILED`` at
-completion. Every run from run17 on uses them.
+completion. Every run from run17 on uses them. Commit 5f5e617 mends a fifth: a page that fails
+while it waits for the copier is done as soon as the destination has acknowledged its writes,
+instead of once the copier reaches it. Every run from run18 on uses it.
 
 Names
 -----
@@ -200,7 +202,8 @@ Ordering rules
   enqueued, and later host writes are covered by the written bits and the match.
 - A page is done when every line is copied or written, or the page has failed, no table entry
   of its slot is left, and the destination's newest write at that moment is acknowledged. Any
-  error marks the page failed, and the copier picks no further line of a failed page. A
+  error marks the page failed, and the copier picks no further line of a failed page. A page
+  that fails while it waits is never read and does not wait for the pages ahead of it. A
   destination write error that ``END`` waits for marks the slot failed at ``END`` completion.
 - ``END`` carries the final translation and applies it together with clearing the slot. It
   completes only when the slot has no table entry, every write accepted on either tier by then
