@@ -20,9 +20,9 @@ review, DR-15), and every run from route-2 on uses it. Commits 7786deb and 2e65d
 faults that directed tests found: the control port drops a ``CMD_OP`` write that meets a core
 reset, the copier picks no line of a failed page, a failed page is done only once its copier
 reads are back, and a destination write error that ``END`` waits for sets ``FAILED`` at
-completion. Every run from run17 on uses them. Commit 5f5e617 mends a fifth: a page that fails
-while it waits for the copier is done as soon as the destination has acknowledged its writes,
-instead of once the copier reaches it. Every run from run18 on uses it.
+completion. Every run from run17 on uses them. Commit 5f5e617 mends a fifth, found by a
+directed test as well: a page that fails while it waits for the copier is done once the
+destination has acknowledged its writes. Every run from run18 on uses it.
 
 Names
 -----
