@@ -729,6 +729,12 @@ module batfish_pme_tb;
     return near_memory.copy_return_cycle.exists(address) ? near_memory.copy_return_cycle[address] : -1;
   endfunction
 
+  function automatic longint write_error_cycle(bit tier, bit [31:0] address);
+    if (tier)
+      return far_memory.write_error_cycle.exists(address) ? far_memory.write_error_cycle[address] : -1;
+    return near_memory.write_error_cycle.exists(address) ? near_memory.write_error_cycle[address] : -1;
+  endfunction
+
   function automatic longint host_return_cycle(bit tier, bit [31:0] address);
     if (tier)
       return far_memory.host_return_cycle.exists(address) ? far_memory.host_return_cycle[address] : -1;

@@ -122,6 +122,7 @@ module batfish_pme_tier_memory #(
   longint round_trip_count = 0;
   longint copy_return_cycle [bit [31:0]];
   longint host_return_cycle [bit [31:0]];
+  longint write_error_cycle [bit [31:0]];
 
   function automatic void report(string text);
     error_count++;
@@ -281,6 +282,8 @@ module batfish_pme_tier_memory #(
         count_down(writes_outstanding, b.address);
         if (!b.error)
           acknowledged[b.address] = b.data;
+        if (b.error)
+          write_error_cycle[b.address] = cycle;
         if (b.error && model != null)
           model.write_error_seen(TIER, b.address, b.data);
       end
