@@ -2767,6 +2767,9 @@ module batfish_pme_tb;
 
     step("write errors of a migrating page that END waits for");
     end_waits_for_a_write_error();
+
+    step("a page that fails while it waits is done with no regard to the reads of the page ahead");
+    failed_page_done_behind_held_reads();
     final_checks();
   endtask
 
@@ -3382,6 +3385,189 @@ module batfish_pme_tb;
     end
   endtask
 
+  // Page A in slot 20 fills the copier's table with reads whose R the tier
+  // holds for HOLD_CYCLES. Page B in slot 21 waits behind it and fails on a
+  // host write of line 7 answered SLVERR. With no copier read of B out, B is
+  // done once the newest write on its destination has its B, long before
+  // A's reads return, and the copier never reads it. The rounds put B on A's
+  // tier pair and on the swapped pair, with the error on B's destination or
+  // on its source.
+  localparam int HOLD_CYCLES = 600;
+
+  // FAILED is set within a few cycles of the error, and a poll round of two
+  // control-port reads on reg_clk adds about 20.
+  localparam int FAILED_WITHIN = 32;
+
+  // The newest destination write at the failure is B's own write of line 7,
+  // whose B comes within the bench's write latency of 6 cycles of the error.
+  // Two control-port reads and the reg_clk register of ctl_irq add about 30,
+  // so 100 cycles leave margin and stay far below HOLD_CYCLES.
+  localparam int DONE_WITHIN = 100;
+
+  bit     irq_watch = 0;
+  longint irq_rise_cycle = -1;
+
+  always @(posedge clk)
+    if (irq_watch && ctl_irq && irq_rise_cycle < 0)
+      irq_rise_cycle = cycle;
+
+  task automatic failed_page_done_behind_held_reads();
+    string tier_name [2] = '{"near", "far"};
+    string side_name [2] = '{"source", "destination"};
+    int    held_slot = 20;
+    int    waiting_slot = 21;
+    clear_errors();
+    tiers_ready(20);
+    for (int round = 0; round < 4; round++) begin
+      bit        held_source = round[1];
+      bit        waiting_source = round[0] ? !held_source : held_source;
+      bit        on_dest = !round[1];
+      bit [25:0] held = make_page(18'h4230 + round, 8'hB0 + round[7:0]);
+      bit [25:0] waiting = make_page(18'h4238 + round, 8'hB8 + round[7:0]);
+      bit [25:0] held_dest;
+      bit [25:0] waiting_dest;
+      bit [31:0] error_line;
+      bit        error_tier;
+      bit [31:0] word;
+      bit [31:0] status;
+      bit        refused;
+      bit        failed;
+      string     variant;
+      longint    start;
+      longint    release_cycle;
+      longint    error_cycle;
+      longint    failed_cycle;
+      longint    done_cycle;
+      longint    status_cycle;
+      int        held_reads;
+      int        lines;
+
+      variant = $sformatf("B %s to %s behind A %s to %s, SLVERR on B's %s", tier_name[waiting_source],
+                          tier_name[!waiting_source], tier_name[held_source], tier_name[!held_source],
+                          side_name[on_dest]);
+      failed_cycle = -1;
+      done_cycle = -1;
+      status_cycle = -1;
+      held_dest = allocate_frame(!held_source);
+      waiting_dest = allocate_frame(!waiting_source);
+      add_page(held, held_source, 0);
+      add_page(waiting, waiting_source, 0);
+      wait_tiers_idle(8);
+
+      // hold A's reads, arm B's error
+      for (int line = 0; line < 64; line++)
+        set_slow_read(held_source, {pages[held].frame, line[5:0]}, 1000000);
+      error_tier = on_dest ? !waiting_source : waiting_source;
+      error_line = on_dest ? {waiting_dest, 6'd7} : {pages[waiting].frame, 6'd7};
+      inject_write_error(error_tier, error_line, 1);
+
+      // A, then B behind it
+      fw_start(held, held_slot, held_dest, refused);
+      if (refused)
+        fail($sformatf("%s: START of page %h in slot %0d refused", variant, held, held_slot));
+      start = last_command_cycle;
+      fw_start(waiting, waiting_slot, waiting_dest, refused);
+      if (refused)
+        fail($sformatf("%s: START of page %h in slot %0d refused", variant, waiting, waiting_slot));
+      reg_expect(REG_STATUS, 0, 32'h1 << STATUS_DONE);
+      if (ctl_irq)
+        fail($sformatf("%s: ctl_irq high before the write error, the test needs it low", variant));
+      cycles(40);
+
+      irq_rise_cycle = -1;
+      irq_watch = 1;
+      host_write(line_address(waiting, 7), new_data());
+
+      // firmware polls slot 21 while A's reads are held
+      while (cycle - start < HOLD_CYCLES && done_cycle < 0) begin
+        reg_read(REG_FAILED0 + 4 * (waiting_slot / 32), word);
+        if (word[waiting_slot % 32] && failed_cycle < 0)
+          failed_cycle = cycle;
+        reg_read(REG_DONE0 + 4 * (waiting_slot / 32), word);
+        if (word[waiting_slot % 32]) begin
+          done_cycle = cycle;
+          reg_read(REG_FAILED0 + 4 * (waiting_slot / 32), word);
+          if (word[waiting_slot % 32] && failed_cycle < 0)
+            failed_cycle = cycle;
+          reg_read(REG_STATUS, status);
+          if (status[STATUS_DONE])
+            status_cycle = cycle;
+        end
+      end
+      while (cycle - start < HOLD_CYCLES)
+        @(negedge clk);
+      held_reads = copy_reads_outstanding(held_source, pages[held].frame);
+
+      // release A's reads
+      release_cycle = cycle;
+      near_memory.slow_read.delete();
+      far_memory.slow_read.delete();
+      for (int line = 0; line < 64; line++)
+        set_read_due(held_source, {pages[held].frame, line[5:0]}, cycle + 1);
+      while ((done_cycle < 0 || failed_cycle < 0) && cycle - release_cycle < 3000) begin
+        reg_read(REG_FAILED0 + 4 * (waiting_slot / 32), word);
+        if (word[waiting_slot % 32] && failed_cycle < 0)
+          failed_cycle = cycle;
+        reg_read(REG_DONE0 + 4 * (waiting_slot / 32), word);
+        if (word[waiting_slot % 32] && done_cycle < 0)
+          done_cycle = cycle;
+      end
+      if (status_cycle < 0) begin
+        reg_read(REG_STATUS, status);
+        if (status[STATUS_DONE])
+          status_cycle = cycle;
+      end
+      error_cycle = write_error_cycle(error_tier, error_line);
+      $display("%s: SLVERR in cycle %0d, FAILED read 1 by cycle %0d, DONE by %0d, STATUS.DONE by %0d, ctl_irq from %0d, %0d copier reads of slot %0d held until cycle %0d",
+               variant, error_cycle, failed_cycle, done_cycle, status_cycle, irq_rise_cycle, held_reads, held_slot,
+               release_cycle);
+
+      // timing against the error response
+      if (error_cycle < 0)
+        fail($sformatf("%s: the write of line 7 was never answered SLVERR", variant));
+      if (held_reads == 0)
+        fail($sformatf("%s: no copier read of slot %0d was held at the release, the test needs them held", variant,
+                       held_slot));
+      if (failed_cycle < 0 || failed_cycle - error_cycle > FAILED_WITHIN)
+        fail($sformatf("%s: FAILED of slot %0d read 1 in cycle %0d, %0d cycles after the SLVERR in cycle %0d (at most %0d)",
+                       variant, waiting_slot, failed_cycle, failed_cycle - error_cycle, error_cycle, FAILED_WITHIN));
+      if (done_cycle < 0 || done_cycle - error_cycle > DONE_WITHIN)
+        fail($sformatf("%s: DONE of slot %0d read 1 in cycle %0d, %0d cycles after the SLVERR in cycle %0d (at most %0d) and %0d after slot %0d's held reads were released",
+                       variant, waiting_slot, done_cycle, done_cycle - error_cycle, error_cycle, DONE_WITHIN,
+                       done_cycle - release_cycle, held_slot));
+      if (status_cycle < 0 || status_cycle - error_cycle > DONE_WITHIN)
+        fail($sformatf("%s: STATUS.DONE read 1 in cycle %0d, %0d cycles after the SLVERR (at most %0d)", variant,
+                       status_cycle, status_cycle - error_cycle, DONE_WITHIN));
+      if (irq_rise_cycle < 0 || irq_rise_cycle - error_cycle > DONE_WITHIN)
+        fail($sformatf("%s: ctl_irq rose in cycle %0d, %0d cycles after the SLVERR (at most %0d)", variant,
+                       irq_rise_cycle, irq_rise_cycle - error_cycle, DONE_WITHIN));
+
+      // A completes, B failed and never read
+      fw_wait_done(held_slot, failed);
+      if (failed)
+        fail($sformatf("%s: page %h in slot %0d failed", variant, held, held_slot));
+      fw_wait_done(waiting_slot, failed);
+      if (!failed)
+        fail($sformatf("%s: page %h in slot %0d done without FAILED", variant, waiting, waiting_slot));
+      wait_responses(1000);
+      wait_tiers_idle(8);
+      lines = lines_copy_read(waiting_source, pages[waiting].frame);
+      if (lines != 0)
+        fail($sformatf("%s: the copier read %0d lines of page %h, which failed before the copier reached it", variant,
+                       lines, waiting));
+      fw_end(held_slot, 1);
+      fw_end(waiting_slot, 0);
+      irq_watch = 0;
+      expect_errors(6'b000000);
+      inject_write_error(error_tier, error_line, 0);
+      for (int line = 0; line < 64; line += 7) begin
+        host_read(line_address(held, line));
+        host_read(line_address(waiting, line));
+      end
+      wait_responses();
+    end
+  endtask
+
   task automatic test_fail_stop();
     tiers_ready(8);
     bring_up();
@@ -3403,6 +3589,14 @@ module batfish_pme_tb;
     bring_up();
     step("write errors that END waits for");
     end_waits_for_a_write_error();
+    final_checks();
+  endtask
+
+  task automatic test_fail_waiting();
+    tiers_ready(20);
+    bring_up();
+    step("page failed behind another whose reads are held");
+    failed_page_done_behind_held_reads();
     final_checks();
   endtask
 
@@ -4786,7 +4980,8 @@ module batfish_pme_tb;
     void'($value$plusargs("watchdog=%d", limit_cycles));
     trace = $test$plusargs("trace");
     if (!(test_name inside {"workload", "latency", "race", "remap", "errors", "core_reset", "reg_reset", "stress", "copier",
-                            "ordering", "reset_command", "fail_stop", "fail_done", "end_error"})) begin
+                            "ordering", "reset_command", "fail_stop", "fail_done", "end_error",
+                            "fail_waiting"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run(0);
     end
@@ -4906,6 +5101,14 @@ module batfish_pme_tb;
     wait (tests_go);
     if (test_name == "end_error") begin
       test_end_error();
+      finish_run(1);
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "fail_waiting") begin
+      test_fail_waiting();
       finish_run(1);
     end
   end
