@@ -3416,16 +3416,22 @@ module batfish_pme_tb;
     string side_name [2] = '{"source", "destination"};
     int    held_slot = 20;
     int    waiting_slot = 21;
+    int    middle_slot = 22;
     clear_errors();
     tiers_ready(20);
-    for (int round = 0; round < 4; round++) begin
+    // Without a middle page B waits as the copier's next page; with one, C is next and B waits
+    // in the FIFO behind it.
+    for (int round = 0; round < 8; round++) begin
       bit        held_source = round[1];
       bit        waiting_source = round[0] ? !held_source : held_source;
       bit        on_dest = !round[1];
+      bit        with_middle = round[2];
       bit [25:0] held = make_page(18'h4230 + round, 8'hB0 + round[7:0]);
       bit [25:0] waiting = make_page(18'h4238 + round, 8'hB8 + round[7:0]);
+      bit [25:0] middle = make_page(18'h4240 + round, 8'hC0 + round[7:0]);
       bit [25:0] held_dest;
       bit [25:0] waiting_dest;
+      bit [25:0] middle_dest;
       bit [31:0] error_line;
       bit        error_tier;
       bit [31:0] word;
@@ -3433,6 +3439,7 @@ module batfish_pme_tb;
       bit        refused;
       bit        failed;
       string     variant;
+      string     ahead;
       longint    start;
       longint    release_cycle;
       longint    error_cycle;
@@ -3442,8 +3449,11 @@ module batfish_pme_tb;
       int        held_reads;
       int        lines;
 
-      variant = $sformatf("B %s to %s behind A %s to %s, SLVERR on B's %s", tier_name[waiting_source],
-                          tier_name[!waiting_source], tier_name[held_source], tier_name[!held_source],
+      ahead = "A";
+      if (with_middle)
+        ahead = "C and A";
+      variant = $sformatf("B %s to %s behind %s %s to %s, SLVERR on B's %s", tier_name[waiting_source],
+                          tier_name[!waiting_source], ahead, tier_name[held_source], tier_name[!held_source],
                           side_name[on_dest]);
       failed_cycle = -1;
       done_cycle = -1;
@@ -3452,6 +3462,10 @@ module batfish_pme_tb;
       waiting_dest = allocate_frame(!waiting_source);
       add_page(held, held_source, 0);
       add_page(waiting, waiting_source, 0);
+      if (with_middle) begin
+        middle_dest = allocate_frame(held_source);
+        add_page(middle, !held_source, 0);
+      end
       wait_tiers_idle(8);
 
       // hold A's reads, arm B's error
@@ -3466,6 +3480,11 @@ module batfish_pme_tb;
       if (refused)
         fail($sformatf("%s: START of page %h in slot %0d refused", variant, held, held_slot));
       start = last_command_cycle;
+      if (with_middle) begin
+        fw_start(middle, middle_slot, middle_dest, refused);
+        if (refused)
+          fail($sformatf("%s: START of page %h in slot %0d refused", variant, middle, middle_slot));
+      end
       fw_start(waiting, waiting_slot, waiting_dest, refused);
       if (refused)
         fail($sformatf("%s: START of page %h in slot %0d refused", variant, waiting, waiting_slot));
@@ -3549,6 +3568,11 @@ module batfish_pme_tb;
       fw_wait_done(waiting_slot, failed);
       if (!failed)
         fail($sformatf("%s: page %h in slot %0d done without FAILED", variant, waiting, waiting_slot));
+      if (with_middle) begin
+        fw_wait_done(middle_slot, failed);
+        if (failed)
+          fail($sformatf("%s: page %h in slot %0d failed", variant, middle, middle_slot));
+      end
       wait_responses(1000);
       wait_tiers_idle(8);
       lines = lines_copy_read(waiting_source, pages[waiting].frame);
@@ -3557,12 +3581,16 @@ module batfish_pme_tb;
                        lines, waiting));
       fw_end(held_slot, 1);
       fw_end(waiting_slot, 0);
+      if (with_middle)
+        fw_end(middle_slot, 1);
       irq_watch = 0;
       expect_errors(6'b000000);
       inject_write_error(error_tier, error_line, 0);
       for (int line = 0; line < 64; line += 7) begin
         host_read(line_address(held, line));
         host_read(line_address(waiting, line));
+        if (with_middle)
+          host_read(line_address(middle, line));
       end
       wait_responses();
     end
