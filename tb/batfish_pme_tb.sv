@@ -2770,6 +2770,9 @@ module batfish_pme_tb;
 
     step("a page that fails while it waits is done with no regard to the reads of the page ahead");
     failed_page_done_behind_held_reads();
+
+    step("every waiting page fails, and a page is ended while it waits");
+    waiting_pages_fail_or_end();
     final_checks();
   endtask
 
@@ -3596,6 +3599,157 @@ module batfish_pme_tb;
     end
   endtask
 
+  // A full copier queue behind a held page: every waiting page fails and each is done within
+  // DONE_WITHIN of its error, one done a cycle at most. Then a page is ended while it waits in
+  // the FIFO, and the copier must never read it.
+  task automatic waiting_pages_fail_or_end();
+    int        held_slot = 20;
+    int        first_slot = 30;
+    bit        held_source = 0;
+    bit [25:0] held = make_page(18'h4250, 8'hD0);
+    bit [25:0] held_dest;
+    bit [25:0] waiting [16];
+    bit        waiting_source [16];
+    bit [25:0] waiting_dest [16];
+    bit        error_tier [16];
+    bit [31:0] error_line [16];
+    longint    done_cycle [16];
+    longint    error_cycle;
+    longint    latest = 0;
+    longint    start;
+    bit [31:0] done_word [2];
+    bit [31:0] failed_word [2];
+    bit        refused;
+    bit        failed;
+    int        slot;
+    int        lines;
+    bit [25:0] middle = make_page(18'h4260, 8'hE0);
+    bit [25:0] middle_dest;
+    bit [25:0] ended = make_page(18'h4261, 8'hE1);
+    bit [25:0] ended_dest;
+
+    clear_errors();
+    tiers_ready(20);
+    held_dest = allocate_frame(!held_source);
+    add_page(held, held_source, 0);
+    for (int k = 0; k < 16; k++) begin
+      waiting[k] = make_page(18'h4251 + k, 8'hD1 + k[7:0]);
+      waiting_source[k] = k[0];
+      waiting_dest[k] = allocate_frame(!waiting_source[k]);
+      add_page(waiting[k], waiting_source[k], 0);
+    end
+    wait_tiers_idle(8);
+
+    // sixteen pages wait behind A: one as the next page, fifteen in the FIFO
+    for (int line = 0; line < 64; line++)
+      set_slow_read(held_source, {pages[held].frame, line[5:0]}, 1000000);
+    fw_start(held, held_slot, held_dest, refused);
+    if (refused)
+      fail($sformatf("full queue: START of page %h in slot %0d refused", held, held_slot));
+    for (int k = 0; k < 16; k++) begin
+      error_tier[k] = k[1] ? !waiting_source[k] : waiting_source[k];
+      error_line[k] = k[1] ? {waiting_dest[k], 6'd3} : {pages[waiting[k]].frame, 6'd3};
+      inject_write_error(error_tier[k], error_line[k], 1);
+      fw_start(waiting[k], first_slot + k, waiting_dest[k], refused);
+      if (refused)
+        fail($sformatf("full queue: START of page %h in slot %0d refused", waiting[k], first_slot + k));
+      done_cycle[k] = -1;
+    end
+    cycles(40);
+
+    // all of them fail, back to back
+    start = cycle;
+    for (int k = 0; k < 16; k++)
+      host_write(line_address(waiting[k], 3), new_data());
+    while (cycle - start < HOLD_CYCLES) begin
+      reg_read(REG_DONE0, done_word[0]);
+      reg_read(REG_DONE0 + 4, done_word[1]);
+      for (int k = 0; k < 16; k++) begin
+        slot = first_slot + k;
+        if (done_word[slot / 32][slot % 32] && done_cycle[k] < 0)
+          done_cycle[k] = cycle;
+      end
+    end
+    if (copy_reads_outstanding(held_source, pages[held].frame) == 0)
+      fail("full queue: no copier read of A was held, the test needs them held");
+    reg_read(REG_FAILED0, failed_word[0]);
+    reg_read(REG_FAILED0 + 4, failed_word[1]);
+    for (int k = 0; k < 16; k++) begin
+      slot = first_slot + k;
+      error_cycle = write_error_cycle(error_tier[k], error_line[k]);
+      if (error_cycle < 0)
+        fail($sformatf("full queue: the write of page %h line 3 was never answered SLVERR", waiting[k]));
+      if (!failed_word[slot / 32][slot % 32])
+        fail($sformatf("full queue: FAILED of slot %0d not set", slot));
+      if (done_cycle[k] < 0)
+        fail($sformatf("full queue: DONE of slot %0d not set in the %0d cycles after its SLVERR in cycle %0d", slot,
+                       HOLD_CYCLES, error_cycle));
+      else if (done_cycle[k] - error_cycle > DONE_WITHIN)
+        fail($sformatf("full queue: DONE of slot %0d read 1 in cycle %0d, %0d cycles after its SLVERR in cycle %0d (at most %0d)",
+                       slot, done_cycle[k], done_cycle[k] - error_cycle, error_cycle, DONE_WITHIN));
+      else if (done_cycle[k] - error_cycle > latest)
+        latest = done_cycle[k] - error_cycle;
+    end
+    $display("full queue: 16 waiting pages failed, each DONE read at most %0d cycles after its SLVERR", latest);
+
+    // release A
+    near_memory.slow_read.delete();
+    far_memory.slow_read.delete();
+    for (int line = 0; line < 64; line++)
+      set_read_due(held_source, {pages[held].frame, line[5:0]}, cycle + 1);
+    fw_wait_done(held_slot, failed);
+    if (failed)
+      fail($sformatf("full queue: page %h in slot %0d failed", held, held_slot));
+    wait_responses(1000);
+    wait_tiers_idle(8);
+    for (int k = 0; k < 16; k++) begin
+      lines = lines_copy_read(waiting_source[k], pages[waiting[k]].frame);
+      if (lines != 0)
+        fail($sformatf("full queue: the copier read %0d lines of page %h, which failed while it waited", lines,
+                       waiting[k]));
+      fw_end(first_slot + k, 0);
+      inject_write_error(error_tier[k], error_line[k], 0);
+    end
+    fw_end(held_slot, 1);
+
+    // END of a page that waits in the FIFO behind the next page
+    middle_dest = allocate_frame(!held_source);
+    add_page(middle, held_source, 0);
+    ended_dest = allocate_frame(held_source);
+    add_page(ended, !held_source, 0);
+    held_dest = allocate_frame(held_source);
+    wait_tiers_idle(8);
+    for (int line = 0; line < 64; line++)
+      set_slow_read(!held_source, {pages[held].frame, line[5:0]}, 1000000);
+    fw_start(held, held_slot, held_dest, refused);
+    fw_start(middle, first_slot, middle_dest, refused);
+    fw_start(ended, first_slot + 1, ended_dest, refused);
+    cycles(40);
+    fw_end(first_slot + 1, 0);
+    near_memory.slow_read.delete();
+    far_memory.slow_read.delete();
+    for (int line = 0; line < 64; line++)
+      set_read_due(!held_source, {pages[held].frame, line[5:0]}, cycle + 1);
+    fw_wait_done(held_slot, failed);
+    fw_wait_done(first_slot, failed);
+    if (failed)
+      fail($sformatf("ended in the FIFO: page %h in slot %0d failed", middle, first_slot));
+    wait_responses(1000);
+    wait_tiers_idle(8);
+    lines = lines_copy_read(!held_source, pages[ended].frame);
+    if (lines != 0)
+      fail($sformatf("ended in the FIFO: the copier read %0d lines of page %h after its END", lines, ended));
+    fw_end(held_slot, 1);
+    fw_end(first_slot, 1);
+    expect_errors(6'b000000);
+    for (int line = 0; line < 64; line += 9) begin
+      host_read(line_address(held, line));
+      host_read(line_address(middle, line));
+      host_read(line_address(ended, line));
+    end
+    wait_responses();
+  endtask
+
   task automatic test_fail_stop();
     tiers_ready(8);
     bring_up();
@@ -3625,6 +3779,8 @@ module batfish_pme_tb;
     bring_up();
     step("page failed behind another whose reads are held");
     failed_page_done_behind_held_reads();
+    step("every waiting page fails, and a page is ended while it waits");
+    waiting_pages_fail_or_end();
     final_checks();
   endtask
 
