@@ -10,9 +10,9 @@ set grid_y 2.16
 proc snap {value step} { expr {round($value / $step) * $step} }
 proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
 
-# Outline from the synthesized cell area at the target utilization on the L
+# Outline of the frozen side, and the utilization that the netlist gives on it
 proc block_outline {} {
-    global die_margin core_utilization kit_site
+    global die_margin core_utilization core_side kit_site
     set block [ord::get_db_block]
 
     set cell_area [flow_report_cells]
@@ -21,10 +21,10 @@ proc block_outline {} {
         set master [$inst getMaster]
         if {[$master isBlock]} { set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / 1e6}] }
     }
-    set l_area [expr {($cell_area + $macro_area) / $core_utilization}]
 
     # h = S/2 must fall on a row and on a site
-    set side [expr {round(sqrt($l_area * 4.0 / 3.0) / 1.08) * 1.08}]
+    set side $core_side
+    if {abs($side / 1.08 - round($side / 1.08)) > 1e-6} { flow_fail "core side $side um is not a multiple of 1.08 um" }
     set half [expr {$side / 2.0}]
     set m $die_margin
     set die [expr {$side + 2 * $m}]
@@ -32,6 +32,10 @@ proc block_outline {} {
     set utilization [expr {($cell_area + $macro_area) / (0.75 * $side * $side)}]
     puts [format "FLOW outline: S %.2f um, cells %.1f um2, macros %.1f um2, L core %.1f um2, utilization %.1f%%" \
         $side $cell_area $macro_area [expr {0.75 * $side * $side}] [expr {100 * $utilization}]]
+    if {abs($utilization - $core_utilization) > 0.02} {
+        flow_fail [format "utilization %.1f%% on the frozen outline is more than two points off %.0f%%" \
+            [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+    }
 
     # the die is drawn as the L itself, so the notch's inner edges are die edges that can hold pins
     initialize_floorplan -site $kit_site \
