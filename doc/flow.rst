@@ -165,9 +165,9 @@ synthesized netlist passes (run route-1).
 Floorplan
 ---------
 
-The outline follows from the cell area of the scan netlist, so that cells and macros take 52%
-of the L-shaped core. With ``S`` the side of the core's bounding box, the L has an area of
-``0.75 S^2``, and ``S`` is rounded to 1.08 um so that the inner corner lies on a row and a
+The outline was derived from the cell area of the scan netlist, so that cells and macros take
+52% of the L-shaped core. With ``S`` the side of the core's bounding box, the L has an area of
+``0.75 S^2``, and ``S`` is a multiple of 1.08 um so that the inner corner lies on a row and a
 site. The die is the core with a 2.16 um margin. The outline was first derived from the
 synthesis of run trial-3 (commit 1eea3d9):
 
@@ -187,9 +187,13 @@ synthesis of run trial-3 (commit 1eea3d9):
    * - Utilization on the L
      - 51.8%
 
-The outline is derived again from each netlist. The frozen RTL kept the 243.00 um bounding
-box (route-1), and the current RTL of f597ccd gives ``S`` = 237.60 um, a 241.9 um bounding
-box and 52.1% (run4).
+The frozen RTL kept the 243.00 um bounding box (route-1), and the die-area limit was set from
+it. The flow now keeps that side (``core_side`` in the block's setup) and only reports the
+utilization that each netlist gives on it. The floorplan stage fails if that is more than two
+points off 52%. Up to run18 the flow derived ``S`` again from each netlist (237.60 um in run4,
+238.68 um in run15 to run17), and the netlist of commit 5f5e617, 15,417 um2 of cells after
+scan, rounded up to 239.76 um and a 59,575 um2 bounding box, over the limit (run18). On the
+frozen side it fills 52.5% of the L (run19).
 
 The die is drawn as a polygon (``initialize_floorplan -die_area`` and ``-core_area`` with six
 vertices). Rows, taps, the power grid, global and detailed placement, global routing and

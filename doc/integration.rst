@@ -75,10 +75,9 @@ and output delay.
 Pins and outline
 ----------------
 
-The block is an L: a square of 241.9 um (run4, RTL of f597ccd) with the northeast quarter
-cut away for the management core. The outline follows the netlist's cell area, so another
-netlist gives another size (243.0 um on the frozen RTL of route-1). The notch must stay free
-of the block's wiring; the LEF leaves it open.
+The block is an L: a square of 243.0 um with the northeast quarter cut away for the
+management core, the outline of the RTL freeze. The notch must stay free of the block's
+wiring; the LEF leaves it open.
 Pins sit on the edge of their interface. The host, control, clock and test pins are in port
 order (each bus from bit 0 upwards). Each tier port's pins are in data-flow order: the write
 channel (``w``) first, then ``aw``, ``b``, ``ar`` and the read channel (``r``) last, each in port

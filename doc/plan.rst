@@ -286,7 +286,8 @@ outline leaves 51 um (run trial-3). Signals are routed on M2 to M7, and M8 and M
 power. The SRAMs have all signal pins on one edge on M4, so they are never rotated by 90
 degrees; each queue is a block of facing pairs (R0 beside MY) around shared pin channels. The
 52% starting utilization is measured on the L-shaped core, and it read 52.1% in runs
-place-9ae7c17, route-1 and run4.
+place-9ae7c17, route-1 and run4. The outline of the RTL freeze is kept for later RTL changes,
+so the mends since then fill 52.5% of it (run19).
 
 The planned size was first put at 50,000 cells, before the RTL existed. The first synthesis of
 the full RTL counted 122,083 cells, 30,128 of them flops (run trial-1), and about 10,000 of
@@ -298,8 +299,7 @@ replay registers, the pipeline stages, the DRS path, the tier ports' read inputs
 and the queues' registers, and each is a cell with an inverter beside it, since ``SDFHx1`` has
 only QN. The size target was therefore corrected to about 100,000 cells at ``COPY_OUTSTANDING``
 16, and the die limit of 59,100 um2 was set from the outline at the RTL freeze (a 243.0 um
-square bounding box, run route-1). The flow derives the outline from each netlist's cell area,
-so the smaller netlist of f597ccd gives a 241.9 um bounding box (run4).
+square bounding box, run route-1). The flow keeps that outline for every later netlist.
 
 The flow, the derivation of the outline and the per-stage margins are in the flow document
 (Batfish-PME flow, sections Floorplan and Margins per stage).
