@@ -636,8 +636,18 @@ standard cells without the SRAMs (7,022 um2).
      - 186 in the estimate; 0 after global route
      - 0 by the router's count
      - 18,256 at the repair after the tree
+   * - run19
+     - 5f5e617 on the outline of RTL freeze (97b9373, 52.5% on the L), clean clone, ``make signoff``, 15 threads
+     - second ECO round, stopped in its route (1 violation left)
+     - 121,829 at the repair after the tree (12,319 hold buffers), 715 cells added in ECO round 1
+     - -96.2 at the detailed route, -15.4 after ECO round 1 (flow's extraction)
+     - -3,860.0 at the detailed route, -118.0 after ECO round 1
+     - -14.0 at FF at the detailed route, -0.9 after ECO round 1
+     - 104 in the estimate; 0 after global route
+     - 0 by the router's count at the detailed route and after ECO round 1
+     - 18,261 at the repair after the tree
 
 Each run that decided something has a record beside this table: ``trial-1.rst``,
 ``trial-3.rst`` (which also covers trial-2), ``place-9ae7c17.rst``, ``cts-1.rst`` (runs cts-1
-to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement), ``tree-trials.rst`` (tree-c1 and stall-1), ``run4.rst``, ``grid-2.rst``, ``run5.rst``, ``tree-9.rst``, ``rc-3.rst``, ``run6.rst``, ``band-1.rst``, ``eco-3.rst``, ``run7.rst`` (which also covers hold-1), ``tree-10.rst``, ``run8.rst`` (which also covers grr-1 and eco-accept), ``run9.rst`` (which also covers sel-1), ``run10.rst`` (which also covers clk-1 to clk-3 and st-1), ``run11.rst`` (which also covers eco-se), ``eco-all.rst`` (which also covers gr-base and gr-res), ``run12.rst`` (which also covers eco-2), ``ref.rst``, ``run13.rst`` (which also covers tree-drs, pb-1 and clk-eco), ``run14.rst`` (which also covers split and est), ``run15.rst`` (which also covers rst-1 and rst-2), ``run16.rst`` (which also covers se), ``run17.rst`` and ``run18.rst``. From cts-2 on, timing is with propagated clocks at SS for
+to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement), ``tree-trials.rst`` (tree-c1 and stall-1), ``run4.rst``, ``grid-2.rst``, ``run5.rst``, ``tree-9.rst``, ``rc-3.rst``, ``run6.rst``, ``band-1.rst``, ``eco-3.rst``, ``run7.rst`` (which also covers hold-1), ``tree-10.rst``, ``run8.rst`` (which also covers grr-1 and eco-accept), ``run9.rst`` (which also covers sel-1), ``run10.rst`` (which also covers clk-1 to clk-3 and st-1), ``run11.rst`` (which also covers eco-se), ``eco-all.rst`` (which also covers gr-base and gr-res), ``run12.rst`` (which also covers eco-2), ``ref.rst``, ``run13.rst`` (which also covers tree-drs, pb-1 and clk-eco), ``run14.rst`` (which also covers split and est), ``run15.rst`` (which also covers rst-1 and rst-2), ``run16.rst`` (which also covers se), ``run17.rst``, ``run18.rst`` and ``run19.rst``. From cts-2 on, timing is with propagated clocks at SS for
 setup and FF for hold; route-1's figures are the sign-off's own, on extracted parasitics.

@@ -16,18 +16,26 @@ the placed view (`doc/layout_placed.png`, run17).
 
 ## Status
 
-The block is **not signed off**, because the layer RC correlation target is missed (see Open).
-The latest and best whole run is run17: `make signoff` from a clean clone of e748e01 with an
-empty build folder and 11 threads (run record run17), the first layout of the RTL with the
-four mends below. It met setup (+3.4 ps at SS), hold (+4.6 ps at FF), slew (worst 0.319 ns
-against 0.320) and capacitance at every corner in both modes after three ECO rounds, with
-clean routing and DRC, and its stage margins passed. Its verdict was SIGNOFF FAIL, only because the pending list of e748e01 still held run16's rows for slack, electrical, routing and drc, under which nothing failed: 24 groups passed, and `signoff run --only slack,electrical,routing,drc` on its build with those rows removed passed slack, electrical and routing (its drc group was still running at this commit; the whole run's drc group had failed only on the stale row). The pending list now holds only the layer RC correlation. The table gives run17's
-figures unless a row names another run.
+The block is **not signed off**. The layer RC correlation target is missed (see Open), and the
+RTL at this commit, with the fifth mend below (5f5e617), has no finished layout yet. Run18
+laid it out on an outline derived again from the mended netlist, which rounded up to a
+59,575 um2 bounding box, over the die-area limit, and was stopped in its ECO stage. The flow
+now keeps the outline of the RTL freeze (97b9373). Run19, `make signoff` of that commit with
+15 threads, had reached its second ECO round when this commit was made: -96.2 ps of setup and
+580 slew pins at the detailed route, -15.4 ps and 70 slew pins after the first round (run
+record run19).
 
-The RTL of e748e01 mends four faults that directed tests found, each with a test that fails on
-the earlier RTL (`+test=reset_command`, `fail_stop`, `fail_done` and `end_error`, which also
-run inside the bench group's `core_reset` and `errors` runs, since the group allows twelve
-runs):
+The table gives the figures of run17, the last whole run: `make signoff` from a clean clone
+of e748e01, the RTL before 5f5e617, on the same 243.0 um outline. It met setup (+3.4 ps at
+SS), hold (+4.6 ps at FF), slew and capacitance at every corner in both modes after three ECO
+rounds, with clean routing and DRC, and its stage margins passed. Its sign-off failed only on
+stale pending rows, under which nothing failed. The mended RTL's bench, mutant and coverage
+figures are those of this RTL and testbench (a clean clone of eaaf60b, 4 threads).
+
+Since the RTL freeze, five faults that directed tests found have been mended, each with a
+test that fails on the earlier RTL (`+test=reset_command`, `fail_stop`, `fail_done`,
+`end_error` and `fail_waiting`, which also run inside the bench group's `core_reset` and
+`errors` runs, since the group allows twelve runs):
 - The control port drops a `CMD_OP` write that meets a core reset and answers it SLVERR,
   where the earlier RTL could carry the command out after the reset (7786deb).
 - After a page fails, the copier picks no further line of it, and a page that failed while
@@ -36,8 +44,16 @@ runs):
   destination's newest write at that moment is acknowledged (2e65dc8).
 - A destination write error that `END` waits for sets the slot's `FAILED` bit at completion
   (2e65dc8).
+- A page that fails while it waits for the copier, as its next page or in its FIFO, is done
+  once the destination has acknowledged the writes accepted at the failure, without waiting
+  for the pages ahead of it (5f5e617). The test holds the reads of the page ahead for 600
+  cycles and fails one waiting page, or all sixteen, by a write error on either tier; DONE
+  now follows within 45 cycles of the error, where the earlier RTL set it 549 to 573 cycles
+  later, once the copier reached the page.
 
-Commits after e748e01 change documents, pictures, run records and `signoff/pending` only.
+Commits after e748e01 add the fifth mend and its tests (5f5e617, e24997c, f403106), keep the
+outline of the RTL freeze in the flow (97b9373), and change documents, pictures, run records
+and `signoff/pending`.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -45,10 +61,10 @@ Commits after e748e01 change documents, pictures, run records and `signoff/pendi
 | Clock, at global route | 850 MHz at SS | -20.8 ps setup at SS, -5.9 ps hold at FF (run16 -19.5 and -16.2 ps) | run17, e748e01 |
 | Copy rate at round trip = `COPY_OUTSTANDING` | 1000 lines per 1000 cycles | 1000 at 16 in the bench group; 1000 at 16 and at 48, also with host reads on the far tier, under Verilator 5.046 and 5.032 (run copy-rate) | run17, e748e01; copy-rate, 3e7613e |
 | Host write to both tier ports | at most 12 cycles | 9 cycles | bench `test=latency`, run17's sign-off |
-| Utilization on the L-shaped core | 52% at the start | 52.0% at the floorplan (netlist cells and SRAMs) | run17, e748e01 |
+| Utilization on the L-shaped core | 52% at the start | 52.0% at the floorplan (netlist cells and SRAMs); the mended netlist of 5f5e617 fills 52.5% of the same outline (run19's floorplan) | run17, e748e01; run19, 97b9373 |
 | Die area | at most 59,100 um2 | 243.0 um square bounding box of the L (238.68 um core and 2.16 um margins), 59,049 um2; the L itself is 44,807 um2 | run17, e748e01 |
 | SLVT share of cells | at most 32% | 5.8% in the final database | run17, e748e01 |
-| Cells | about 100,000 at `COPY_OUTSTANDING` 16 | 92,294 after scan, 105,694 placed, 121,133 in the final database (12,343 hold buffers at the tree, 614 ECO cells in three rounds) | run17, e748e01 |
+| Cells | about 100,000 at `COPY_OUTSTANDING` 16 | 92,294 after scan, 105,694 placed, 121,133 in the final database (12,343 hold buffers at the tree, 614 ECO cells in three rounds); the mended netlist of 5f5e617 has 94,076 after scan (run19) | run17, e748e01; run19, 97b9373 |
 | Setup and hold uncertainty | 35 ps, 10 ps | in the SDC of both modes | |
 | Static IR drop | 3% per rail, 3 mW per SRAM | 15.7 mV (2.25%) on VDD, 1.95% on VSS in the sign-off's analysis: met | run17, e748e01 |
 | Slew and capacitance | Liberty and SDC limits | worst slew 0.319 ns against 0.320 ns at SS, capacitance within its limits: **met** (run15: 19 slew pins at SS; run16: 406) | run17, e748e01 |
@@ -62,8 +78,8 @@ Commits after e748e01 change documents, pictures, run records and `signoff/pendi
 | Global routing | no overflow | none, in 12 minutes | run17, e748e01 |
 | Detailed routing | no violation | 0 violations in 58 minutes; the three ECO rounds' routes 0 violations (round 1 after DRT-1231 as a route of the whole block, clean in its 8th pass); routing group passed | run17, e748e01 |
 | DRC and LVS | the kit's decks | DRC and LVS groups passed | run17, e748e01 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20: the mutants group passed | run17, e748e01 |
-| Coverage | 90% of lines and branches | 100% of lines and branches: the coverage group passed | run17, e748e01 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20: the mutants group passed | f403106, and run17 on e748e01 |
+| Coverage | 90% of lines and branches | 100% of lines and branches: the coverage group passed | f403106, and run17 on e748e01 |
 
 The total power of the workload run is 204.8 mW at TT, most of it in the SRAMs' Liberty figures,
 which are typical only, so power is an estimate.
@@ -76,11 +92,11 @@ Closed:
 - RTL of every unit at full size, 22 SRAMs, clock gates and SRAMs behind wrappers. RTL freeze
   at commit 0857089. Later changes, each with its reason: the copy read tracker is sized from
   the copier table (f597ccd, from the sign-off's RTL comparison, review row DR-15), and the
-  four mends above (7786deb, 2e65dc8), each from a failing directed test.
+  five mends above (7786deb, 2e65dc8, 5f5e617), each from a failing directed test.
 - Logic equivalence with the RTL: synthesis keeps every flop's RTL name, and the sign-off's
   RTL comparison and equivalence groups pass on the final netlist (run5 to run17).
 - Self-checking testbench with a reference model, twelve runs (the most the bench group
-  takes), the four directed tests of the mends among them; 28 of 30 mutants and 18 of 20
+  takes), the five directed tests of the mends among them; 28 of 30 mutants and 18 of 20
   control mutants caught; 100% line and branch coverage, in CI.
 - Copy rate at both ends of the copier table (review finding DR-10, run copy-rate), under
   Verilator 5.046 and the Debian package's 5.032.
@@ -111,6 +127,8 @@ Closed:
   fails on a cut chain (`make scan-shift`, `make scan-shift-fails`).
 
 Open (figures in `signoff/pending`):
+- Layout of the mended RTL: the RTL of 5f5e617 has no finished layout on the kept outline.
+  Run19 had reached its second ECO round at this commit (run record run19).
 - Layer RC correlation: median 30.8%, 95th percentile 85.8% on run17 (run15 32.1% and 87.6%).
   Three attempts missed for one cause (route-1's fit, route-2's refit, and the global route's
   estimate at 24.1% and 60.4% in trial rc-3): the detailed router's detours and cuts differ
@@ -119,8 +137,9 @@ Open (figures in `signoff/pending`):
   keeps the block from being signed off.
 - Timing margin: run17 meets setup by 3.4 ps and hold by 4.6 ps. Every ECO round since run10
   has stopped once on DRT-1231 at a pin whose net and neighbours the round had not changed
-  (run17: the D pin of `far_awaddr[9]`'s register), and then routed the whole block again;
-  the cause is not found.
+  (run17: the D pin of `far_awaddr[9]`'s register; run18 and run19: scan enable pins of
+  flops on nets of the scan enable tree), and then routed the whole block again; the cause is
+  not found.
 - Mutants: four survivors (two in each set) are not caught by any test. Entry 15 of the
   copier's page FIFO is never written, since an accepted START finds at most 14 pages there,
   so the survivor on its slot compare cannot be reached. The stuck-at-0 test enable of a copier
@@ -138,8 +157,9 @@ trials tree-drs and pb-1; a layer RC refit committed from run14 to run17; `signo
 Release 1.1 is the design and flow of commit e748e01 as run17 built and judged it, from a
 clean checkout with `make signoff`. It is **not signed off**: the layer RC correlation target
 is missed. Its sign-off run failed only on stale pending rows (see Status); `signoff run
---release` has not been run on its build. Release 1.0 (commit beeadc0, run15's build) is replaced: it has
-the four faults that 7786deb and 2e65dc8 mend.
+--release` has not been run on its build. It has the fault that 5f5e617 mends, and no release
+of the mended RTL has been made. Release 1.0 (commit beeadc0, run15's build) is replaced: it
+has the four faults that 7786deb and 2e65dc8 mend.
 
 ## Tools
 
