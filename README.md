@@ -150,7 +150,10 @@ Open (figures in `signoff/pending`):
 
 Not run or not checked: a routed round of the ECO's clock balance; the detailed route of
 trials tree-drs and pb-1; a layer RC refit committed from run14 to run17; `signoff run
---release` on run17's build.
+--release` on run17's build; the whole of `make ci` on one clean clone of this commit (its
+function and coverage steps passed on a clean clone of eaaf60b, and its flow, floorplan check,
+failing case and early check on one of 2b15164, which differ from this commit in documents
+and run records only).
 
 ## Release
 
