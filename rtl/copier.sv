@@ -5,7 +5,8 @@
 // page tracker reports the page done once every line is resolved and the destination queue has
 // acknowledged everything accepted up to then. A page that fails picks no further line, and its
 // tracker reports it done once its table entries are gone and that acknowledgement is in. A page
-// that fails while it waits is never read, and it is reported done from where it waits.
+// that fails, or that the host writes in whole, while it waits is never read, and it is reported
+// done from where it waits.
 module copier #(
   parameter int COPY_OUTSTANDING = 16
 ) (
@@ -129,6 +130,12 @@ module copier #(
   logic [FIFO_DEPTH-1:0] fifo_failed_q;
   logic [FIFO_DEPTH-1:0] fifo_reached_q;
   logic [8:0]            fifo_barrier_q [FIFO_DEPTH];
+  logic [63:0]           match_bit;
+  logic [FIFO_DEPTH-1:0] fifo_match;
+  logic [63:0]           fifo_written [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0] fifo_whole;
+  logic [FIFO_DEPTH-1:0] fifo_closed;
+  logic [63:0]           fifo_head_written;
   logic [FIFO_DEPTH-1:0] fifo_done_ready;
   logic [FIFO_DEPTH-1:0] fifo_done_select;
   logic                  fifo_done_leave;
@@ -145,7 +152,11 @@ module copier #(
   logic        next_fail_on_load;
   logic        next_failed_q;
   logic        next_reached_q;
-  logic [8:0]  next_fail_barrier_q;
+  logic [8:0]  next_done_barrier_q;
+  logic [63:0] next_written_q;
+  logic        next_match;
+  logic        next_whole;
+  logic        next_closed;
   logic [8:0]  next_dest_acked;
   logic        next_done_select;
 
@@ -158,6 +169,10 @@ module copier #(
   logic [1:0]  current_tracker_q;
   logic        current_failed_q;
   logic        current_fail;
+  logic [63:0] current_written_q;
+  logic        current_match;
+  logic        current_whole;
+  logic        current_stop;
   logic        next_failed;
   logic        end_hits_current;
   logic        pick;
@@ -279,6 +294,7 @@ module copier #(
   logic [TRACKERS-1:0] tracker_reached_q;
   logic [TRACKERS-1:0] tracker_ended_q;
   logic [TRACKERS-1:0] tracker_failed_q;
+  logic [TRACKERS-1:0] tracker_whole_q;
   logic [TRACKERS-1:0] tracker_fail;
   logic [TRACKERS-1:0] tracker_entries;
   logic [6:0]          tracker_slot_q     [TRACKERS];
@@ -332,15 +348,17 @@ module copier #(
 
   assign fifo_write = start_valid ? fifo_free : '0;
 
-  // Oldest waiting page that has not failed
-  assign fifo_live = fifo_valid_q & ~fifo_failed_q;
+  // Oldest waiting page that has neither failed nor been written in whole
+  assign fifo_live = fifo_valid_q & ~fifo_closed;
 
   always_comb begin
     fifo_head_bits = '0;
+    fifo_head_written = '0;
     for (int i = 0; i < FIFO_DEPTH; i++) begin
       fifo_end_hits[i] = end_valid && fifo_page[i].slot == end_slot;
       fifo_head_select[i] = fifo_live[i] && !(|(fifo_older_q[i] & fifo_live));
       fifo_head_bits = fifo_head_bits | ({$bits(page_t){fifo_head_select[i]}} & fifo_page[i]);
+      fifo_head_written = fifo_head_written | ({64{fifo_head_select[i]}} & fifo_written[i]);
     end
   end
 
@@ -372,16 +390,22 @@ module copier #(
     end
   end
 
-  // Failure while waiting. A write error of a waiting page on either tier takes the page out of
-  // the order, so the copier never reaches it, and we keep the destination's accepted count of
-  // that cycle. The page is done once the destination's acknowledged count has reached it, with
-  // no wait for the pages ahead. The mirror drops a fail pulse in the START cycle, and so do we,
+  // Failure or whole write while waiting. A write error of a waiting page on either tier, or host
+  // writes to all 64 of its lines, take the page out of the order, so the copier never reaches
+  // it, and we keep the destination's accepted count of that cycle. The page is done once the
+  // destination's acknowledged count has reached it, with no wait for the pages ahead. The mirror
+  // drops a fail pulse in the START cycle and clears the written bits there, and so do we,
   // because the entry is not valid yet.
+  assign match_bit = 64'd1 << match_line;
+
   always_comb begin
     for (int i = 0; i < FIFO_DEPTH; i++) begin
       fifo_fail[i] = fifo_valid_q[i] &&
                      ((near_fail_valid && near_fail_slot == fifo_page[i].slot) ||
                       (far_fail_valid && far_fail_slot == fifo_page[i].slot));
+      fifo_match[i] = fifo_valid_q[i] && match_valid && match_slot == fifo_page[i].slot;
+      fifo_whole[i] = &fifo_written[i];
+      fifo_closed[i] = fifo_failed_q[i] || fifo_whole[i];
       fifo_done_ready[i] = fifo_valid_q[i] && fifo_reached_q[i] && !fifo_end_hits[i];
     end
   end
@@ -399,7 +423,7 @@ module copier #(
           if (fifo_fail[i]) begin
             fifo_failed_q[i] <= 1'b1;
           end
-          if (fifo_failed_q[i] &&
+          if (fifo_closed[i] &&
               (fifo_page[i].dest_tier ? far_acked_count : near_acked_count) == fifo_barrier_q[i]) begin
             fifo_reached_q[i] <= 1'b1;
           end
@@ -410,7 +434,7 @@ module copier #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < FIFO_DEPTH; i++) begin
-      if (fifo_fail[i] && !fifo_failed_q[i]) begin
+      if (!fifo_closed[i]) begin
         fifo_barrier_q[i] <= fifo_page[i].dest_tier ? far_accepted_count : near_accepted_count;
       end
     end
@@ -429,8 +453,10 @@ module copier #(
   end
 
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : gen_fifo
-    logic  page_clk;
-    page_t page_q;
+    logic        page_clk;
+    logic        written_clk;
+    page_t       page_q;
+    logic [63:0] written_q;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -443,7 +469,20 @@ module copier #(
       page_q <= start_page;
     end
 
+    // written lines
+    clock_gate u_written_gate (
+      .clk         (clk),
+      .enable      (fifo_write[i] || fifo_match[i]),
+      .test_enable (gate_test),
+      .gated_clk   (written_clk)
+    );
+
+    always_ff @(posedge written_clk) begin
+      written_q <= fifo_write[i] ? '0 : written_q | match_bit;
+    end
+
     assign fifo_page[i] = page_q;
+    assign fifo_written[i] = written_q;
   end
 
   // Next page. We capture the source queue's accepted count when the page leaves the FIFO, which
@@ -475,12 +514,23 @@ module copier #(
     end
   end
 
-  // A next page that fails is never taken, and it is done from here, by the same rule as a
-  // failed page in the FIFO. A fail pulse in the load cycle is meant for the head entry.
+  // A next page that fails or is written in whole is never taken, and it is done from here, by
+  // the same rule as in the FIFO. A fail or match in the load cycle is meant for the head entry.
   assign next_fail = (near_fail_valid && near_fail_slot == next_page_q.slot) ||
                      (far_fail_valid && far_fail_slot == next_page_q.slot);
   assign next_fail_on_load = |(fifo_head_select & fifo_fail);
   assign next_dest_acked = next_page_q.dest_tier ? far_acked_count : near_acked_count;
+  assign next_match = next_valid_q && match_valid && match_slot == next_page_q.slot;
+  assign next_whole = &next_written_q;
+  assign next_closed = next_failed_q || next_whole;
+
+  always_ff @(posedge clk) begin
+    if (next_load) begin
+      next_written_q <= fifo_head_written | (|(fifo_head_select & fifo_match) ? match_bit : '0);
+    end else if (next_match) begin
+      next_written_q <= next_written_q | match_bit;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -493,7 +543,7 @@ module copier #(
       if (next_valid_q && next_fail) begin
         next_failed_q <= 1'b1;
       end
-      if (next_valid_q && next_failed_q && next_dest_acked == next_fail_barrier_q) begin
+      if (next_valid_q && next_closed && next_dest_acked == next_done_barrier_q) begin
         next_reached_q <= 1'b1;
       end
     end
@@ -501,25 +551,26 @@ module copier #(
 
   always_ff @(posedge clk) begin
     if (next_load) begin
-      next_fail_barrier_q <= fifo_head.dest_tier ? far_accepted_count : near_accepted_count;
-    end else if (next_valid_q && next_fail && !next_failed_q) begin
-      next_fail_barrier_q <= next_page_q.dest_tier ? far_accepted_count : near_accepted_count;
+      next_done_barrier_q <= fifo_head.dest_tier ? far_accepted_count : near_accepted_count;
+    end else if (!next_closed) begin
+      next_done_barrier_q <= next_page_q.dest_tier ? far_accepted_count : near_accepted_count;
     end
   end
 
   // Current page and line sequencer
   assign end_hits_current = end_valid && end_slot == current_slot_q;
   assign advance = !issue_second_valid_q;
-  assign pick = advance && current_valid_q && entry_free && !end_hits_current && !current_failed_q;
-  assign take_next = next_valid_q && next_ready_q && tracker_free && !end_hits_next && !next_failed_q &&
-                     (!current_valid_q || end_hits_current || current_failed_q || (pick && current_line_q == 6'd63));
+  assign current_stop = current_failed_q || current_whole;
+  assign pick = advance && current_valid_q && entry_free && !end_hits_current && !current_stop;
+  assign take_next = next_valid_q && next_ready_q && tracker_free && !end_hits_next && !next_closed &&
+                     (!current_valid_q || end_hits_current || current_stop || (pick && current_line_q == 6'd63));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_valid_q <= 1'b0;
     end else if (take_next) begin
       current_valid_q <= 1'b1;
-    end else if (end_hits_current || current_failed_q || (pick && current_line_q == 6'd63)) begin
+    end else if (end_hits_current || current_stop || (pick && current_line_q == 6'd63)) begin
       current_valid_q <= 1'b0;
     end
   end
@@ -540,6 +591,19 @@ module copier #(
       current_failed_q <= next_failed;
     end else if (current_fail) begin
       current_failed_q <= 1'b1;
+    end
+  end
+
+  // Whole write. A current page whose 64 lines the host has written stops picking and leaves
+  // like a failed one, and its tracker waits only for the lines already picked.
+  assign current_match = current_valid_q && match_valid && match_slot == current_slot_q;
+  assign current_whole = &current_written_q;
+
+  always_ff @(posedge clk) begin
+    if (take_next) begin
+      current_written_q <= next_written_q | (next_match ? match_bit : '0);
+    end else if (current_match) begin
+      current_written_q <= current_written_q | match_bit;
     end
   end
 
@@ -956,6 +1020,7 @@ module copier #(
       tracker_reached_q <= '0;
       tracker_ended_q <= '0;
       tracker_failed_q <= '0;
+      tracker_whole_q <= '0;
       page_done_q <= 1'b0;
     end else begin
       page_done_q <= tracker_done || next_done_select || fifo_done_leave;
@@ -966,19 +1031,26 @@ module copier #(
           tracker_reached_q[t] <= 1'b0;
           tracker_ended_q[t] <= 1'b0;
           tracker_failed_q[t] <= next_failed;
+          tracker_whole_q[t] <= 1'b0;
         end else if (done_select[t] || (end_done && tracker_ended_q[t])) begin
           tracker_valid_q[t] <= 1'b0;
           tracker_waiting_q[t] <= 1'b0;
           tracker_reached_q[t] <= 1'b0;
           tracker_ended_q[t] <= 1'b0;
           tracker_failed_q[t] <= 1'b0;
+          tracker_whole_q[t] <= 1'b0;
         end else begin
           if (tracker_fail[t]) begin
             tracker_failed_q[t] <= 1'b1;
           end
-          // A failed page never resolves all 64 lines, so it waits once its entries are gone.
+          if (current_valid_q && current_whole && current_tracker_q == 2'(t)) begin
+            tracker_whole_q[t] <= 1'b1;
+          end
+          // A failed or stopped page never resolves all 64 lines, so it waits once its entries
+          // are gone.
           if (tracker_valid_q[t] &&
-              (tracker_resolved_q[t] == 7'd64 || (tracker_failed_q[t] && !tracker_entries[t]))) begin
+              (tracker_resolved_q[t] == 7'd64 ||
+               ((tracker_failed_q[t] || tracker_whole_q[t]) && !tracker_entries[t]))) begin
             tracker_waiting_q[t] <= 1'b1;
           end
           if (tracker_waiting_q[t] && tracker_acked[t] == tracker_barrier_q[t]) begin
