@@ -57,10 +57,12 @@ foreach inst [$block getInsts] {
     if {[$inst getSourceType] in {NONE NETLIST}} { set area [expr {$area + $cell_area}] }
 }
 set utilization [expr {100.0 * $area / $l_core}]
-set target [expr {100.0 * $core_utilization}]
-set report [format "utilization on the L core (%.0f um2): %.1f%% of netlist cells and macros, %.1f%% with the flow's cells" \
-    $l_core $utilization [expr {100.0 * $all_area / $l_core}]]
-if {abs($utilization - $target) > 2.0} { fail "$report, target $target +/- 2" } else { pass $report }
+lassign $utilization_range low high
+set low [expr {100.0 * $low}]
+set high [expr {100.0 * $high}]
+set report [format "utilization on the L core (%.0f um2): %.1f%% of netlist cells and macros, %.1f%% with the flow's cells, start %.0f%%" \
+    $l_core $utilization [expr {100.0 * $all_area / $l_core}] [expr {100.0 * $core_utilization}]]
+if {$utilization < $low || $utilization > $high} { fail "$report, allowed $low to $high" } else { pass $report }
 
 # macros: orientation, keep-outs and the corridor below the notch
 set macros {}

@@ -12,7 +12,7 @@ proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
 
 # Outline of the frozen side, and the utilization that the netlist gives on it
 proc block_outline {} {
-    global die_margin core_utilization core_side kit_site
+    global die_margin core_utilization utilization_range core_side kit_site
     set block [ord::get_db_block]
 
     set cell_area [flow_report_cells]
@@ -32,9 +32,10 @@ proc block_outline {} {
     set utilization [expr {($cell_area + $macro_area) / (0.75 * $side * $side)}]
     puts [format "FLOW outline: S %.2f um, cells %.1f um2, macros %.1f um2, L core %.1f um2, utilization %.1f%%" \
         $side $cell_area $macro_area [expr {0.75 * $side * $side}] [expr {100 * $utilization}]]
-    if {abs($utilization - $core_utilization) > 0.02} {
-        flow_fail [format "utilization %.1f%% on the frozen outline is more than two points off %.0f%%" \
-            [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+    lassign $utilization_range low high
+    if {$utilization < $low || $utilization > $high} {
+        flow_fail [format "utilization %.1f%% on the frozen outline is outside %.0f%% to %.0f%%" \
+            [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
     }
 
     # the die is drawn as the L itself, so the notch's inner edges are die edges that can hold pins

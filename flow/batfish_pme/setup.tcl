@@ -24,9 +24,10 @@ set flow_free_inputs {scan_en test_mode}
 
 # floorplan
 # The core side is the one derived at RTL freeze from the frozen netlist at 52%, so the die
-# stays at 243.0 um square, which is a limit. Later RTL changes are placed inside it, and the
-# floorplan stage fails if they move the utilization more than two points off the target.
+# stays at 243.0 um square, which is a limit. Later RTL changes are placed inside it and raise
+# the utilization, so the floorplan stage fails only below 50% or above 56%.
 set core_utilization 0.52
+set utilization_range {0.50 0.56}
 set core_side 238.68
 set die_margin 2.16
 set corridor_height 40.0
