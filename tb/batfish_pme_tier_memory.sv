@@ -123,6 +123,7 @@ module batfish_pme_tier_memory #(
   longint copy_return_cycle [bit [31:0]];
   longint host_return_cycle [bit [31:0]];
   longint write_error_cycle [bit [31:0]];
+  longint write_return_cycle [bit [31:0]];
 
   function automatic void report(string text);
     error_count++;
@@ -282,6 +283,7 @@ module batfish_pme_tier_memory #(
         count_down(writes_outstanding, b.address);
         if (!b.error)
           acknowledged[b.address] = b.data;
+        write_return_cycle[b.address] = cycle;
         if (b.error)
           write_error_cycle[b.address] = cycle;
         if (b.error && model != null)
