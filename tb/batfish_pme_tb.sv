@@ -735,6 +735,12 @@ module batfish_pme_tb;
     return near_memory.write_error_cycle.exists(address) ? near_memory.write_error_cycle[address] : -1;
   endfunction
 
+  function automatic longint write_return_cycle(bit tier, bit [31:0] address);
+    if (tier)
+      return far_memory.write_return_cycle.exists(address) ? far_memory.write_return_cycle[address] : -1;
+    return near_memory.write_return_cycle.exists(address) ? near_memory.write_return_cycle[address] : -1;
+  endfunction
+
   function automatic longint host_return_cycle(bit tier, bit [31:0] address);
     if (tier)
       return far_memory.host_return_cycle.exists(address) ? far_memory.host_return_cycle[address] : -1;
@@ -2773,6 +2779,9 @@ module batfish_pme_tb;
 
     step("every waiting page fails, and a page is ended while it waits");
     waiting_pages_fail_or_end();
+
+    step("pages written by the host while they wait are done without waiting for the page ahead");
+    written_pages_behind_held_reads();
     final_checks();
   endtask
 
@@ -3750,6 +3759,351 @@ module batfish_pme_tb;
     wait_responses();
   endtask
 
+  // Pages written by the host while they wait behind page A, whose copier reads are held.
+  // A B handshake reaches the acknowledged count, the done compare and the DONE bit within a
+  // few clk cycles, and a poll of one control register takes about a dozen more, so a poll
+  // sees DONE at most two reads after it is set. 60 cycles leave twice that margin.
+  localparam int WRITTEN_DONE_WITHIN = 60;
+  localparam int WRITTEN_FIRST_SLOT = 40;
+  localparam int WRITTEN_HOLD = 200;
+
+  // The copier holds a line from its pick until its return leaves, in a table of
+  // COPY_OUTSTANDING plus seven entries. When exactly that many of A's last lines are held,
+  // A picks all 64 and the page behind it becomes current with no free entry.
+  localparam int COPIER_ENTRIES = COPY_OUTSTANDING + 7;
+
+  typedef enum int {WRITTEN_WHOLE, WRITTEN_NONE, WRITTEN_BUT_ONE, WRITTEN_THEN_ENDED} written_kind_t;
+
+  int     written_rounds = 0;
+  longint written_done_cycle [17];
+
+  function automatic longint last_page_write_return(int slot, bit [63:0] lines);
+    longint last = -1;
+    for (int line = 0; line < 64; line++) begin
+      longint source_return;
+      longint dest_return;
+      if (!lines[line])
+        continue;
+      source_return = write_return_cycle(model.slot_source_tier[slot], {model.slot_source_frame[slot], line[5:0]});
+      dest_return = write_return_cycle(model.slot_dest_tier[slot], {model.slot_dest_frame[slot], line[5:0]});
+      if (source_return < 0 || dest_return < 0)
+        return -1;
+      if (source_return > last)
+        last = source_return;
+      if (dest_return > last)
+        last = dest_return;
+    end
+    return last;
+  endfunction
+
+  function automatic longint first_copy_read(bit tier, bit [25:0] frame);
+    longint first = -1;
+    for (int line = 0; line < 64; line++) begin
+      longint read = copy_read_cycle(tier, {frame, line[5:0]});
+      if (read >= 0 && (first < 0 || read < first))
+        first = read;
+    end
+    return first;
+  endfunction
+
+  function automatic longint last_copy_read(bit tier, bit [25:0] frame);
+    longint last = -1;
+    for (int line = 0; line < 64; line++)
+      if (copy_read_cycle(tier, {frame, line[5:0]}) > last)
+        last = copy_read_cycle(tier, {frame, line[5:0]});
+    return last;
+  endfunction
+
+  task automatic poll_written_done(int first_slot, int count, longint last_cycle, bit stop_when_all = 0);
+    bit [31:0] word;
+    bit        all;
+    do begin
+      reg_read(REG_DONE0 + 4 * (first_slot / 32), word);
+      all = 1;
+      for (int k = 0; k < count; k++) begin
+        if (word[(first_slot + k) % 32] && written_done_cycle[k] < 0)
+          written_done_cycle[k] = cycle;
+        all &= written_done_cycle[k] >= 0;
+      end
+    end while (cycle < last_cycle && !(stop_when_all && all));
+  endtask
+
+  // Page 0 is A. Waiting page k is started in slot WRITTEN_FIRST_SLOT + k after A, so with
+  // tail_held the first of them is current and stalled, else it waits as the next page.
+  task automatic written_round(string variant, bit held_source, bit tail_held, int count,
+                               written_kind_t kind [17], bit source [17], int left_line [17]);
+    bit [25:0] page [17];
+    bit [25:0] dest [17];
+    bit [63:0] lines [17];
+    longint    last_return [17];
+    int        first_held = tail_held ? 64 - COPIER_ENTRIES : 0;
+    int        slot;
+    int        held_reads;
+    int        reads;
+    bit        refused;
+    bit        failed;
+    longint    start;
+    longint    writes_start;
+    longint    quiet;
+    longint    release_cycle;
+    longint    latest = -1;
+    longint    previous_last;
+    longint    poll_start;
+    int        poll_length;
+    bit [31:0] word;
+
+    if (WRITTEN_FIRST_SLOT / 32 != (WRITTEN_FIRST_SLOT + count - 1) / 32 || count > 17)
+      fail($sformatf("%s: %0d slots from %0d do not fit one DONE word", variant, count, WRITTEN_FIRST_SLOT));
+    for (int k = 0; k < count; k++) begin
+      slot = WRITTEN_FIRST_SLOT + k;
+      if (slot_used[slot] || model.slot_active[slot])
+        fail($sformatf("%s: slot %0d is still active, the test needs it free", variant, slot));
+    end
+
+    // pages of the round
+    written_rounds++;
+    kind[0] = WRITTEN_NONE;
+    source[0] = held_source;
+    for (int k = 0; k < count; k++) begin
+      page[k] = make_page(18'h4300 + 18'(written_rounds * 32 + k), 8'h20 + k[7:0]);
+      dest[k] = allocate_frame(!source[k]);
+      add_page(page[k], source[k], 0);
+      written_done_cycle[k] = -1;
+      last_return[k] = -1;
+      case (kind[k])
+        WRITTEN_WHOLE: lines[k] = '1;
+        WRITTEN_BUT_ONE: lines[k] = ~(64'd1 << left_line[k]);
+        WRITTEN_THEN_ENDED: lines[k] = 64'hF_FFFF;
+        default: lines[k] = '0;
+      endcase
+    end
+    wait_tiers_idle(8);
+
+    // A with its reads held, then the waiting pages
+    for (int line = first_held; line < 64; line++)
+      set_slow_read(held_source, {pages[page[0]].frame, line[5:0]}, 1000000);
+    for (int k = 0; k < count; k++) begin
+      fw_start(page[k], WRITTEN_FIRST_SLOT + k, dest[k], refused);
+      if (refused)
+        fail($sformatf("%s: START of page %h in slot %0d refused", variant, page[k], WRITTEN_FIRST_SLOT + k));
+      if (k == 0)
+        start = last_command_cycle;
+    end
+    cycles(40);
+    if (tail_held) begin
+      while (lines_copy_read(held_source, pages[page[0]].frame) < 64 && cycle - start < 1000)
+        @(negedge clk);
+      cycles(8);
+      if (lines_copy_read(held_source, pages[page[0]].frame) != 64 ||
+          copy_reads_outstanding(held_source, pages[page[0]].frame) != COPIER_ENTRIES)
+        fail($sformatf("%s: A read %0d lines with %0d held, the test needs all 64 read and %0d held", variant,
+                       lines_copy_read(held_source, pages[page[0]].frame),
+                       copy_reads_outstanding(held_source, pages[page[0]].frame), COPIER_ENTRIES));
+    end
+    for (int k = 1; k < count; k++)
+      if (lines_copy_read(source[k], pages[page[k]].frame) != 0)
+        fail($sformatf("%s: the copier read page %h in slot %0d before the host writes", variant, page[k],
+                       WRITTEN_FIRST_SLOT + k));
+
+    // host writes, page by page
+    writes_start = cycle;
+    for (int k = 1; k < count; k++)
+      for (int line = 0; line < 64; line++)
+        if (lines[k][line])
+          host_write(line_address(page[k], line), new_data());
+
+    // firmware polls DONE while A's reads are held
+    poll_start = cycle;
+    reg_read(REG_DONE0 + 4 * (WRITTEN_FIRST_SLOT / 32), word);
+    poll_length = int'(cycle - poll_start);
+    quiet = -1;
+    while (quiet < 0 || cycle - quiet < WRITTEN_HOLD) begin
+      poll_written_done(WRITTEN_FIRST_SLOT, count, cycle + 1);
+      if (quiet < 0 && host.empty() && model.outstanding() == 0)
+        quiet = cycle;
+    end
+    held_reads = copy_reads_outstanding(held_source, pages[page[0]].frame);
+    if (held_reads == 0)
+      fail($sformatf("%s: no copier read of A in slot %0d was held, the test needs them held", variant,
+                     WRITTEN_FIRST_SLOT));
+
+    // END of the pages written in part, while they wait
+    for (int k = 1; k < count; k++) begin
+      if (kind[k] != WRITTEN_THEN_ENDED)
+        continue;
+      if (written_done_cycle[k] >= 0)
+        fail($sformatf("%s: DONE of slot %0d read 1 in cycle %0d with 44 lines neither copied nor written", variant,
+                       WRITTEN_FIRST_SLOT + k, written_done_cycle[k]));
+      fw_end(WRITTEN_FIRST_SLOT + k, 0);
+    end
+
+    // release A
+    release_cycle = cycle;
+    near_memory.slow_read.delete();
+    far_memory.slow_read.delete();
+    for (int line = first_held; line < 64; line++)
+      set_read_due(held_source, {pages[page[0]].frame, line[5:0]}, cycle + 1);
+    for (int k = 0; k < count; k++)
+      if (kind[k] == WRITTEN_THEN_ENDED)
+        written_done_cycle[k] = 0;
+    poll_written_done(WRITTEN_FIRST_SLOT, count, cycle + 4000, 1);
+    for (int k = 0; k < count; k++) begin
+      if (kind[k] == WRITTEN_THEN_ENDED)
+        continue;
+      fw_wait_done(WRITTEN_FIRST_SLOT + k, failed);
+      if (failed)
+        fail($sformatf("%s: page %h in slot %0d failed", variant, page[k], WRITTEN_FIRST_SLOT + k));
+    end
+    wait_responses(1000);
+    wait_tiers_idle(8);
+
+    // DONE against the write responses and the release
+    for (int k = 0; k < count; k++) begin
+      slot = WRITTEN_FIRST_SLOT + k;
+      reads = lines_copy_read(source[k], pages[page[k]].frame);
+      if (lines[k] != 0) begin
+        last_return[k] = last_page_write_return(slot, lines[k]);
+        if (last_return[k] < 0)
+          fail($sformatf("%s: a host write of page %h in slot %0d has no B response on one of the tiers", variant,
+                         page[k], slot));
+        for (int line = 0; line < 64; line++)
+          if (lines[k][line] &&
+              (write_error_cycle(source[k], {pages[page[k]].frame, line[5:0]}) >= 0 ||
+               write_error_cycle(!source[k], {dest[k], line[5:0]}) >= 0))
+            fail($sformatf("%s: the host write of page %h line %0d was answered with an error", variant, page[k],
+                           line));
+      end
+      case (kind[k])
+        WRITTEN_WHOLE: begin
+          if (written_done_cycle[k] < 0 || written_done_cycle[k] >= release_cycle ||
+              written_done_cycle[k] - last_return[k] > WRITTEN_DONE_WITHIN)
+            fail($sformatf("%s: DONE of slot %0d read 1 in cycle %0d, %0d cycles after its last write response in cycle %0d (at most %0d), A's reads released in cycle %0d",
+                           variant, slot, written_done_cycle[k], written_done_cycle[k] - last_return[k], last_return[k],
+                           WRITTEN_DONE_WITHIN, release_cycle));
+          if (written_done_cycle[k] - last_return[k] > latest)
+            latest = written_done_cycle[k] - last_return[k];
+          if (reads != 0)
+            fail($sformatf("%s: the copier read %0d lines of page %h in slot %0d, which the host wrote whole", variant,
+                           reads, page[k], slot));
+        end
+        WRITTEN_NONE: begin
+          if (written_done_cycle[k] >= 0 && written_done_cycle[k] < release_cycle)
+            fail($sformatf("%s: DONE of slot %0d read 1 in cycle %0d, before A's release in cycle %0d, with no line copied",
+                           variant, slot, written_done_cycle[k], release_cycle));
+          if (reads != 64)
+            fail($sformatf("%s: the copier read %0d lines of page %h in slot %0d, not 64", variant, reads, page[k],
+                           slot));
+        end
+        WRITTEN_BUT_ONE: begin
+          longint copied = copy_return_cycle(source[k], {pages[page[k]].frame, left_line[k][5:0]});
+          if (written_done_cycle[k] >= 0 && (written_done_cycle[k] < release_cycle || written_done_cycle[k] <= copied))
+            fail($sformatf("%s: DONE of slot %0d read 1 in cycle %0d, A's release in cycle %0d, line %0d returned to the copier in cycle %0d",
+                           variant, slot, written_done_cycle[k], release_cycle, left_line[k], copied));
+          if (copied < 0 || reads != 1)
+            fail($sformatf("%s: the copier read %0d lines of page %h in slot %0d, line %0d returned in cycle %0d, expected only that line",
+                           variant, reads, page[k], slot, left_line[k], copied));
+        end
+        default: begin
+          if (reads != 0)
+            fail($sformatf("%s: the copier read %0d lines of page %h in slot %0d, ended while it waited", variant,
+                           reads, page[k], slot));
+        end
+      endcase
+    end
+    $display("%s: A's %0d copier reads held until cycle %0d, a DONE poll takes %0d cycles, whole pages DONE at most %0d cycles after their last write response",
+             variant, held_reads, release_cycle, poll_length, latest);
+    for (int k = 1; k < count; k++)
+      $display("%s: slot %0d DONE read in cycle %0d, last write response in cycle %0d", variant,
+               WRITTEN_FIRST_SLOT + k, written_done_cycle[k], last_return[k]);
+
+    // copied pages in their START order
+    previous_last = last_copy_read(held_source, pages[page[0]].frame);
+    for (int k = 1; k < count; k++) begin
+      if (kind[k] != WRITTEN_NONE && kind[k] != WRITTEN_BUT_ONE)
+        continue;
+      if (first_copy_read(source[k], pages[page[k]].frame) <= previous_last)
+        fail($sformatf("%s: the copier read page %h in slot %0d from cycle %0d, before the page ahead was read by cycle %0d",
+                       variant, page[k], WRITTEN_FIRST_SLOT + k, first_copy_read(source[k], pages[page[k]].frame),
+                       previous_last));
+      previous_last = last_copy_read(source[k], pages[page[k]].frame);
+    end
+
+    // back to plain pages, then read some lines
+    for (int k = 0; k < count; k++)
+      if (kind[k] != WRITTEN_THEN_ENDED)
+        fw_end(WRITTEN_FIRST_SLOT + k, 1);
+    expect_errors(6'b000000);
+    for (int k = 0; k < count; k++)
+      for (int line = 0; line < 64; line += 5)
+        host_read(line_address(page[k], line));
+    wait_responses();
+  endtask
+
+  task automatic written_pages_behind_held_reads();
+    string         tier_name [2] = '{"near", "far"};
+    written_kind_t kind [17];
+    bit            source [17];
+    int            left_line [17];
+    bit            held_source;
+    clear_errors();
+    tiers_ready(20);
+
+    // B whole as the next page, C whole in the FIFO, D copied after A
+    for (int round = 0; round < 4; round++) begin
+      held_source = round[1];
+      kind[1] = WRITTEN_WHOLE;
+      kind[2] = WRITTEN_WHOLE;
+      kind[3] = WRITTEN_NONE;
+      source[1] = held_source ^ round[0];
+      source[2] = held_source ^ round[0] ^ round[1];
+      source[3] = held_source;
+      written_round($sformatf("A %s, B %s and C %s written whole", tier_name[held_source], tier_name[source[1]],
+                              tier_name[source[2]]), held_source, 0, 4, kind, source, left_line);
+    end
+
+    // one page written whole deep in the FIFO
+    for (int k = 1; k < 7; k++) begin
+      kind[k] = k == 5 ? WRITTEN_WHOLE : WRITTEN_NONE;
+      source[k] = k[0];
+    end
+    written_round("fifth waiting page written whole", 0, 0, 7, kind, source, left_line);
+
+    // all 16 waiting pages written whole
+    for (int k = 1; k < 17; k++) begin
+      kind[k] = WRITTEN_WHOLE;
+      source[k] = k[1];
+    end
+    written_round("16 waiting pages written whole", 1, 0, 17, kind, source, left_line);
+
+    // one line left to the copier, and a page ended while it waits
+    kind[1] = WRITTEN_BUT_ONE;
+    left_line[1] = 63;
+    kind[2] = WRITTEN_WHOLE;
+    kind[3] = WRITTEN_BUT_ONE;
+    left_line[3] = 0;
+    kind[4] = WRITTEN_THEN_ENDED;
+    kind[5] = WRITTEN_BUT_ONE;
+    left_line[5] = 29;
+    kind[6] = WRITTEN_NONE;
+    for (int k = 1; k < 7; k++)
+      source[k] = !k[1];
+    written_round("63 lines written", 0, 0, 7, kind, source, left_line);
+
+    // B current with the table full of A's reads
+    for (int round = 0; round < 2; round++) begin
+      held_source = round[0];
+      kind[1] = WRITTEN_WHOLE;
+      kind[2] = WRITTEN_WHOLE;
+      kind[3] = WRITTEN_NONE;
+      source[1] = held_source ^ round[0];
+      source[2] = !held_source;
+      source[3] = held_source;
+      written_round($sformatf("A %s with its last %0d reads held, B %s current and written whole",
+                              tier_name[held_source], COPIER_ENTRIES, tier_name[source[1]]), held_source, 1, 4, kind,
+                    source, left_line);
+    end
+  endtask
+
   task automatic test_fail_stop();
     tiers_ready(8);
     bring_up();
@@ -3781,6 +4135,14 @@ module batfish_pme_tb;
     failed_page_done_behind_held_reads();
     step("every waiting page fails, and a page is ended while it waits");
     waiting_pages_fail_or_end();
+    final_checks();
+  endtask
+
+  task automatic test_written_waiting();
+    tiers_ready(20);
+    bring_up();
+    step("pages written by the host while they wait behind another whose reads are held");
+    written_pages_behind_held_reads();
     final_checks();
   endtask
 
@@ -5165,7 +5527,7 @@ module batfish_pme_tb;
     trace = $test$plusargs("trace");
     if (!(test_name inside {"workload", "latency", "race", "remap", "errors", "core_reset", "reg_reset", "stress", "copier",
                             "ordering", "reset_command", "fail_stop", "fail_done", "end_error",
-                            "fail_waiting"})) begin
+                            "fail_waiting", "written_waiting"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run(0);
     end
@@ -5293,6 +5655,14 @@ module batfish_pme_tb;
     wait (tests_go);
     if (test_name == "fail_waiting") begin
       test_fail_waiting();
+      finish_run(1);
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "written_waiting") begin
+      test_written_waiting();
       finish_run(1);
     end
   end
