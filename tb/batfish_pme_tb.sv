@@ -3777,6 +3777,18 @@ module batfish_pme_tb;
   int     written_rounds = 0;
   longint written_done_cycle [17];
 
+  // A host write waits for the copier reads outstanding on its source line, and the engine
+  // compares only the tier and the low 14 bits of the line address. The waiting pages therefore
+  // take frames whose low byte differs from A's, else one of their writes could wait for A's
+  // held reads and stop every write behind it.
+  function automatic bit [25:0] frame_apart(bit tier, bit [25:0] held_frame);
+    bit [25:0] frame;
+    do
+      frame = allocate_frame(tier);
+    while (frame[7:0] == held_frame[7:0]);
+    return frame;
+  endfunction
+
   function automatic longint last_page_write_return(int slot, bit [63:0] lines);
     longint last = -1;
     for (int line = 0; line < 64; line++) begin
@@ -3866,8 +3878,13 @@ module batfish_pme_tb;
     source[0] = held_source;
     for (int k = 0; k < count; k++) begin
       page[k] = make_page(18'h4300 + 18'(written_rounds * 32 + k), 8'h20 + k[7:0]);
-      dest[k] = allocate_frame(!source[k]);
-      add_page(page[k], source[k], 0);
+      if (k == 0) begin
+        dest[k] = allocate_frame(!source[k]);
+        add_page(page[k], source[k], 0);
+      end else begin
+        dest[k] = frame_apart(!source[k], pages[page[0]].frame);
+        add_page_at(page[k], source[k], frame_apart(source[k], pages[page[0]].frame), 0);
+      end
       written_done_cycle[k] = -1;
       last_return[k] = -1;
       case (kind[k])
