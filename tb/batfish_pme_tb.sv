@@ -3761,8 +3761,8 @@ module batfish_pme_tb;
 
   // Pages written by the host while they wait behind page A, whose copier reads are held.
   // A B handshake reaches the acknowledged count, the done compare and the DONE bit within a
-  // few clk cycles, and a poll of one control register takes about a dozen more, so a poll
-  // sees DONE at most two reads after it is set. 60 cycles leave twice that margin.
+  // few clk cycles, and a poll of one control register takes six more on reg_clk, so a poll
+  // sees DONE at most two reads after it is set. 60 cycles leave a wide margin.
   localparam int WRITTEN_DONE_WITHIN = 60;
   localparam int WRITTEN_FIRST_SLOT = 40;
   localparam int WRITTEN_HOLD = 200;
