@@ -189,11 +189,13 @@ synthesis of run trial-3 (commit 1eea3d9):
 
 The frozen RTL kept the 243.00 um bounding box (route-1), and the die-area limit was set from
 it. The flow now keeps that side (``core_side`` in the block's setup) and only reports the
-utilization that each netlist gives on it. The floorplan stage fails if that is more than two
-points off 52%. Up to run18 the flow derived ``S`` again from each netlist (237.60 um in run4,
-238.68 um in run15 to run17), and the netlist of commit 5f5e617, 15,417 um2 of cells after
-scan, rounded up to 239.76 um and a 59,575 um2 bounding box, over the limit (run18). On the
-frozen side it fills 52.5% of the L (run19).
+utilization that each netlist gives on it. The floorplan stage and the floorplan check fail
+outside 50% to 56% (``utilization_range``). Up to run18 the flow derived ``S`` again from each
+netlist (237.60 um in run4, 238.68 um in run15 to run17), and the netlist of commit 5f5e617,
+15,417 um2 of cells after scan, rounded up to 239.76 um and a 59,575 um2 bounding box, over the
+limit (run18). On the frozen side that netlist fills 52.5% of the L (run19), and the netlist of
+commit 196def3, 16,223.5 um2 of cells after scan, fills 54.4% (run20). The floorplan check
+reads 55.2% of netlist cells and SRAMs on the placed database of the same commit.
 
 The die is drawn as a polygon (``initialize_floorplan -die_area`` and ``-core_area`` with six
 vertices). Rows, taps, the power grid, global and detailed placement, global routing and

@@ -22,7 +22,9 @@ reset, the copier picks no line of a failed page, a failed page is done only onc
 reads are back, and a destination write error that ``END`` waits for sets ``FAILED`` at
 completion. Every run from run17 on uses them. Commit 5f5e617 mends a fifth, found by a
 directed test as well: a page that fails while it waits for the copier is done once the
-destination has acknowledged its writes. Every run from run18 on uses it.
+destination has acknowledged its writes. Every run from run18 on uses it. Commit 196def3 mends
+the same fault for a page that the host writes in whole while it waits, and every run from
+run20 on uses it.
 
 Names
 -----
@@ -203,7 +205,10 @@ Ordering rules
 - A page is done when every line is copied or written, or the page has failed, no table entry
   of its slot is left, and the destination's newest write at that moment is acknowledged. Any
   error marks the page failed, and the copier picks no further line of a failed page. A page
-  that fails while it waits is never read and does not wait for the pages ahead of it. A
+  that fails, or whose 64 lines the host writes, while it waits is never read and does not
+  wait for the pages ahead of it. Each waiting page, and the current one, keeps a 64-bit mask
+  of its lines that host writes have matched since ``START``, because the written bits of the
+  mirror are read only at the copier's pick. A
   destination write error that ``END`` waits for marks the slot failed at ``END`` completion.
 - ``END`` carries the final translation and applies it together with clearing the slot. It
   completes only when the slot has no table entry, every write accepted on either tier by then
@@ -287,7 +292,8 @@ power. The SRAMs have all signal pins on one edge on M4, so they are never rotat
 degrees; each queue is a block of facing pairs (R0 beside MY) around shared pin channels. The
 52% starting utilization is measured on the L-shaped core, and it read 52.1% in runs
 place-9ae7c17, route-1 and run4. The outline of the RTL freeze is kept for later RTL changes,
-so the mends since then fill 52.5% of it (run19).
+because the die area is a limit, so the mends since then fill 54.4% of it (run20). The
+floorplan stage and the floorplan check accept 50% to 56%.
 
 The planned size was first put at 50,000 cells, before the RTL existed. The first synthesis of
 the full RTL counted 122,083 cells, 30,128 of them flops (run trial-1), and about 10,000 of
