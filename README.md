@@ -50,6 +50,13 @@ test that fails on the earlier RTL (`+test=reset_command`, `fail_stop`, `fail_do
   cycles and fails one waiting page, or all sixteen, by a write error on either tier; DONE
   now follows within 45 cycles of the error, where the earlier RTL set it 549 to 573 cycles
   later, once the copier reached the page.
+- A page that the host writes in whole while it waits for the copier, as its next page, in its
+  FIFO or as a current page that cannot pick for a table full of the reads ahead, is done
+  once the destination has acknowledged the writes accepted when its last line was written,
+  and it is never read (196def3). The test (`+test=written_waiting`) holds the reads of the
+  page ahead and writes one waiting page, two, or all sixteen in whole; DONE now follows 5 to
+  11 cycles after the last B response, where the earlier RTL set it 341 to 1,283 cycles later.
+  Pages with 63 lines written, or with none, still wait for the copier.
 
 Commits after e748e01 add the fifth mend and its tests (5f5e617, e24997c, f403106), keep the
 outline of the RTL freeze in the flow (97b9373), and change documents, pictures, run records
@@ -142,11 +149,12 @@ Open (figures in `signoff/pending`):
   not found.
 - Mutants: four survivors (two in each set) are not caught by any test. Entry 15 of the
   copier's page FIFO is never written, since an accepted START finds at most 14 pages there,
-  so the survivor on its slot compare cannot be reached. The stuck-at-0 test enable of a copier
-  line buffer clock gate shows only with `test_mode` or `scan_en` high, which the bench holds
-  low as the interface requires. The two survivors in the decide stage's skip of a killed line
-  change only copier read IDs and the cycle of some copier reads, which the interface leaves
-  open.
+  so the two survivors on it cannot be reached: its slot compare against `END`, and the
+  inverted match term of its written-line clock gate's enable. The stuck-at-0 test enable of a
+  copier line buffer clock gate shows only with `test_mode` or `scan_en` high, which the bench
+  holds low as the interface requires. The survivor in the decide stage's skip of a killed
+  line (the match term stuck at 0) changes only copier read IDs and the cycle of some copier
+  reads, which the interface leaves open.
 
 Not run or not checked: a routed round of the ECO's clock balance; the detailed route of
 trials tree-drs and pb-1; a layer RC refit committed from run14 to run17; `signoff run
