@@ -646,8 +646,18 @@ standard cells without the SRAMs (7,022 um2).
      - 104 in the estimate; 0 after global route
      - 0 by the router's count at the detailed route and after ECO round 1
      - 18,261 at the repair after the tree
+   * - run20
+     - 473c80b (both waiting-page mends, 196def3), clean clone, ``make final`` and ``make gds``, 12 threads; 54.4% of the kept outline
+     - final stage; the build was lost with its machine (figures from the run's log)
+     - 129,185 at the repair after the tree (13,954 hold buffers), 473 cells added in two ECO rounds
+     - -41.5 at the detailed route, -14.1 after ECO round 2 (flow's extraction)
+     - -1,471.5 at the detailed route, -45.6 after ECO round 2
+     - -3.1 at FF at the detailed route, +3.0 after ECO round 2
+     - 158 in the estimate; 0 after global route
+     - 0 by the router's count at the detailed route and after both ECO rounds
+     - not recorded
 
 Each run that decided something has a record beside this table: ``trial-1.rst``,
 ``trial-3.rst`` (which also covers trial-2), ``place-9ae7c17.rst``, ``cts-1.rst`` (runs cts-1
-to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement), ``tree-trials.rst`` (tree-c1 and stall-1), ``run4.rst``, ``grid-2.rst``, ``run5.rst``, ``tree-9.rst``, ``rc-3.rst``, ``run6.rst``, ``band-1.rst``, ``eco-3.rst``, ``run7.rst`` (which also covers hold-1), ``tree-10.rst``, ``run8.rst`` (which also covers grr-1 and eco-accept), ``run9.rst`` (which also covers sel-1), ``run10.rst`` (which also covers clk-1 to clk-3 and st-1), ``run11.rst`` (which also covers eco-se), ``eco-all.rst`` (which also covers gr-base and gr-res), ``run12.rst`` (which also covers eco-2), ``ref.rst``, ``run13.rst`` (which also covers tree-drs, pb-1 and clk-eco), ``run14.rst`` (which also covers split and est), ``run15.rst`` (which also covers rst-1 and rst-2), ``run16.rst`` (which also covers se), ``run17.rst``, ``run18.rst`` and ``run19.rst``. From cts-2 on, timing is with propagated clocks at SS for
+to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement), ``tree-trials.rst`` (tree-c1 and stall-1), ``run4.rst``, ``grid-2.rst``, ``run5.rst``, ``tree-9.rst``, ``rc-3.rst``, ``run6.rst``, ``band-1.rst``, ``eco-3.rst``, ``run7.rst`` (which also covers hold-1), ``tree-10.rst``, ``run8.rst`` (which also covers grr-1 and eco-accept), ``run9.rst`` (which also covers sel-1), ``run10.rst`` (which also covers clk-1 to clk-3 and st-1), ``run11.rst`` (which also covers eco-se), ``eco-all.rst`` (which also covers gr-base and gr-res), ``run12.rst`` (which also covers eco-2), ``ref.rst``, ``run13.rst`` (which also covers tree-drs, pb-1 and clk-eco), ``run14.rst`` (which also covers split and est), ``run15.rst`` (which also covers rst-1 and rst-2), ``run16.rst`` (which also covers se), ``run17.rst``, ``run18.rst``, ``run19.rst`` and ``run20.rst``. From cts-2 on, timing is with propagated clocks at SS for
 setup and FF for hold; route-1's figures are the sign-off's own, on extracted parasitics.
