@@ -377,23 +377,6 @@ proc eco_drive_slew_nets {report round} {
 # split, no route) the drivers step took 53 nets and 119 slew pins to 60,
 # and the split put 14 buffers on the 15 nets left, leaving 3 pins by the
 # timer's count (the split nets keep their old extraction until the next).
-# A point (database units) on a row and clear of every SRAM and its halo
-proc eco_free_point {x y} {
-    set block [ord::get_db_block]
-    set halo [expr {$::macro_halo * [$block getDbUnitsPerMicron]}]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo &&
-            $y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo} { return 0 }
-    }
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
-    }
-    return 0
-}
-
 proc eco_split_slew_nets {round} {
     set report $::build_dir/15_eco.round$round.split.rpt
     report_check_types -max_slew -violators > $report
@@ -418,7 +401,6 @@ proc eco_split_slew_nets {round} {
     }
     set split 0
     set skipped 0
-    set at_driver 0
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::eco_split_buffer]
     if {$master eq "NULL"} { flow_fail "no master $::eco_split_buffer" }
@@ -444,18 +426,6 @@ proc eco_split_slew_nets {round} {
         set box [[$driver getInst] getBBox]
         set x [expr {(([$box xMin] + [$box xMax]) / 2.0 + $x / [llength $pins]) / 2.0}]
         set y [expr {(([$box yMin] + [$box yMax]) / 2.0 + $y / [llength $pins]) / 2.0}]
-        # The halfway point can fall on an SRAM (or its halo) or in the notch
-        # of the L, off every row. In run21, 6 of the 54 split points that
-        # could be traced again lay on an SRAM, and the repair that followed
-        # stopped on GRT-0703 (no route segment reaches the pin position)
-        # when the incremental global route priced a changed net. Such a
-        # buffer goes to its driver's place instead, and the legaliser puts
-        # it beside the driver.
-        if {![eco_free_point $x $y]} {
-            set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-            incr at_driver
-        }
         # odb edits, as in the drivers step: insert_buffer stops on EST-0104
         set buffer_name eco${round}_split_$split
         set buffer [odb::dbInst_create $block $master $buffer_name]
@@ -471,7 +441,7 @@ proc eco_split_slew_nets {round} {
         $buffer setPlacementStatus PLACED
         incr split
     }
-    puts "FLOW 15_eco round $round split: [expr {$split + $skipped}] nets over the slew limit after the drivers step, $split split by a $::eco_split_buffer halfway to their sinks over the limit ($at_driver of them at the driver, the halfway point being on an SRAM or off the rows), $skipped driven by ports or clock gates left to the repair"
+    puts "FLOW 15_eco round $round split: [expr {$split + $skipped}] nets over the slew limit after the drivers step, $split split by a $::eco_split_buffer halfway to their sinks over the limit, $skipped driven by ports or clock gates left to the repair"
 }
 
 # Drive strength of a master name's size field: xp33 0.33, x1p5 1.5, x4 4
@@ -737,7 +707,13 @@ proc eco_repair_session {input label round {forced ""}} {
     # 161 of them in the near port's register band at 95% cell density,
     # where the incremental route then stalled (run6)
     repair_design -max_utilization $::max_utilization
-    eco_repair_timing -setup -setup_margin $::setup_margin -max_utilization $::max_utilization
+    # No buffer removal: removing a buffer makes the incremental global route
+    # merge the routes of its two nets at the buffer's pin, and in run21 and
+    # trial eco-split the setup repair stopped in its first pass on GRT-0703 (no route
+    # segment ends at the pin position), the error of that merge, with the
+    # buffer removal first in its move sequence
+    eco_repair_timing -setup -setup_margin $::setup_margin -max_utilization $::max_utilization \
+        -skip_buffer_removal
     # Reaching the buffer limit ends the hold repair with an error after the
     # buffers are in. The round goes on with them, and the next round sees
     # what is left.
