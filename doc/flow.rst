@@ -547,9 +547,14 @@ a routed database, extracts it with the kit's rules, reads the SPEF at both corn
 slew, capacitance and fanout, then setup at SS and hold at FF with the margins of the table
 below. The new and resized cells are legalised with every other cell locked, the nets whose
 pins or cells changed lose their wires, and they are routed again globally and then in detail.
+The setup repair runs without buffer removal: removing a buffer makes the incremental global
+route join the routes of the buffer's two nets at its pin, and in run21 that join stopped the
+repair in its first pass on GRT-0703 (no route segment ends at the pin position).
 A round that gains may be followed by another (``eco_max_rounds``). ``make signoff``
 allows three, and starts another only while the rounds so far took less than
-``eco_stage_minutes`` (100): in trial eco-2 a second round on run12's database routed
+``eco_stage_minutes`` (50). Since every round from run13 on has routed the whole block again
+(about an hour in run20, where round 2 took setup only from -15.7 to -14.1 ps), such a round
+is the last, so that the sign-off can follow within a working session. Earlier figures: in trial eco-2 a second round on run12's database routed
 incrementally in 14 minutes and took hold at FF from -6.4 to -1.9 ps and slew misses from
 164 to 107, a first round that has to route the whole block again took 52 minutes in run12
 and 67 in run15, and in run13 the second round, which also routed the whole block again (45 minutes), still
