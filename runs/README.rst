@@ -656,8 +656,38 @@ standard cells without the SRAMs (7,022 um2).
      - 158 in the estimate; 0 after global route
      - 0 by the router's count at the detailed route and after both ECO rounds
      - not recorded
+   * - run21
+     - 5044689 (run20's content), clean clone, ``make final`` and ``make gds``, 12 threads
+     - GDS; the ECO round stopped in its setup repair on GRT-0703, so the final database is the detailed route
+     - 129,185 (13,954 hold buffers at the tree, no ECO cells)
+     - -9.5 at global route, -50.0 at the detailed route and in the final database (flow's extraction)
+     - -2,256.4 at the detailed route
+     - -4.1 at FF at global route, -6.4 at the detailed route
+     - 158 in the estimate; 0 after global route
+     - 0 by the router's count
+     - 19,347.3
+   * - eco-split
+     - 3113433 (split buffers on SRAMs sent to their driver), the ECO on a copy of run21's build, 12 threads
+     - ECO round 1 repair; stopped on GRT-0703 as run21's
+     - not written
+     - not repaired
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not written
+   * - run22
+     - 471f8d6 (ECO setup repair without buffer removal, 50-minute stage), the ECO, final stage and GDS on a copy of run21's build up to its detailed route, 12 threads; ``bash scripts/run_signoff.sh 15`` on it
+     - whole flow from run21's detailed route, sign-off (slack and electrical failed; the run had written no verdict when its record was committed) and own checks (clock trees, four-state and layer RC correlation failed)
+     - 129,653 (13,954 hold buffers at the tree, 468 ECO cells in one round)
+     - -18.1 after ECO round 1 (flow's extraction), -20.2 at SS (sign-off)
+     - -72.0 after ECO round 1
+     - -1.1 at FF after ECO round 1, -1.2 at FF (sign-off)
+     - as run21
+     - 0 by the router's count; routing and drc groups passed
+     - 19,447.4
 
 Each run that decided something has a record beside this table: ``trial-1.rst``,
 ``trial-3.rst`` (which also covers trial-2), ``place-9ae7c17.rst``, ``cts-1.rst`` (runs cts-1
-to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement), ``tree-trials.rst`` (tree-c1 and stall-1), ``run4.rst``, ``grid-2.rst``, ``run5.rst``, ``tree-9.rst``, ``rc-3.rst``, ``run6.rst``, ``band-1.rst``, ``eco-3.rst``, ``run7.rst`` (which also covers hold-1), ``tree-10.rst``, ``run8.rst`` (which also covers grr-1 and eco-accept), ``run9.rst`` (which also covers sel-1), ``run10.rst`` (which also covers clk-1 to clk-3 and st-1), ``run11.rst`` (which also covers eco-se), ``eco-all.rst`` (which also covers gr-base and gr-res), ``run12.rst`` (which also covers eco-2), ``ref.rst``, ``run13.rst`` (which also covers tree-drs, pb-1 and clk-eco), ``run14.rst`` (which also covers split and est), ``run15.rst`` (which also covers rst-1 and rst-2), ``run16.rst`` (which also covers se), ``run17.rst``, ``run18.rst``, ``run19.rst`` and ``run20.rst``. From cts-2 on, timing is with propagated clocks at SS for
+to cts-3), ``route-1.rst``, ``cts-5.rst`` (runs cts-5 to cts-9), ``copy-rate.rst``, ``route-2.rst``, ``run3.rst`` (which also holds the power grid trials on its placement), ``tree-trials.rst`` (tree-c1 and stall-1), ``run4.rst``, ``grid-2.rst``, ``run5.rst``, ``tree-9.rst``, ``rc-3.rst``, ``run6.rst``, ``band-1.rst``, ``eco-3.rst``, ``run7.rst`` (which also covers hold-1), ``tree-10.rst``, ``run8.rst`` (which also covers grr-1 and eco-accept), ``run9.rst`` (which also covers sel-1), ``run10.rst`` (which also covers clk-1 to clk-3 and st-1), ``run11.rst`` (which also covers eco-se), ``eco-all.rst`` (which also covers gr-base and gr-res), ``run12.rst`` (which also covers eco-2), ``ref.rst``, ``run13.rst`` (which also covers tree-drs, pb-1 and clk-eco), ``run14.rst`` (which also covers split and est), ``run15.rst`` (which also covers rst-1 and rst-2), ``run16.rst`` (which also covers se), ``run17.rst``, ``run18.rst``, ``run19.rst``, ``run20.rst``, ``run21.rst`` and ``run22.rst`` (which also covers eco-split). From cts-2 on, timing is with propagated clocks at SS for
 setup and FF for hold; route-1's figures are the sign-off's own, on extracted parasitics.
