@@ -678,7 +678,7 @@ standard cells without the SRAMs (7,022 um2).
      - not written
    * - run22
      - 471f8d6 (ECO setup repair without buffer removal, 50-minute stage), the ECO, final stage and GDS on a copy of run21's build up to its detailed route, 12 threads; ``bash scripts/run_signoff.sh 15`` on it
-     - whole flow from run21's detailed route, sign-off (slack and electrical failed; the run had written no verdict when its record was committed) and own checks (clock trees, four-state and layer RC correlation failed)
+     - whole flow from run21's detailed route, sign-off (SIGNOFF FAIL on slack and electrical alone) and own checks (clock trees, four-state and layer RC correlation failed)
      - 129,653 (13,954 hold buffers at the tree, 468 ECO cells in one round)
      - -18.1 after ECO round 1 (flow's extraction), -20.2 at SS (sign-off)
      - -72.0 after ECO round 1

@@ -94,10 +94,11 @@ Sign-off
 --------
 
 ``bash scripts/run_signoff.sh 15`` on the build, from 18:29 (the flow and GDS steps found
-their databases up to date). The command, ``signoff run --record``, 15 jobs, had
-not written its verdict when this record was committed: a single-thread timing audit of
-``func`` at SS had run for 35 minutes, and the clocks group had not reported. The groups that
-had reported:
+their databases up to date). The command, ``signoff run --record``, 15 jobs,
+ended at 19:51::
+
+    SIGNOFF FAIL batfish_pme (not signed off): 25 passed; failed: slack, electrical; not
+    applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 - slack failed: setup -20.2 ps at SS in ``func``, ``near_wready`` to ``near_wdata[302]``'s register
   (14 of 52,629 endpoints, -87.6 ps in all); hold -1.2 ps at FF in ``func`` and ``shift``,
@@ -105,7 +106,7 @@ had reported:
 - electrical failed: 12 slew pins over 320 ps at SS in both modes, worst 340.8 ps at
   ``u_pipeline.s3_data_q[27]``'s D pin.
 - Passed: size, placement, structure, design, grid, crossings, equiv, lvs, rtl, coverage,
-  macros, parasitics, corners and bench, and later drc, routing, mutants (28 of 30, 18 of 20), gatesim, power and ir (15.7 mV, 2.25%, on VDD; 13.7 mV, 1.95%, on VSS).
+  macros, parasitics, corners and bench, drc, routing, mutants (28 of 30, 18 of 20), gatesim, power (206.1 mW at TT), ir (15.7 mV, 2.25%, on VDD; 13.7 mV, 1.95%, on VSS), clocks (port registers within 32.2 ps of the mean at SS, clock slew 35.6 ps at TT), constrained, sdc and goals.
 
 The pending list that the run read held only the layer RC correlation row. The commit that
 lands this record adds rows for the setup, hold and slew misses above and for the two own
